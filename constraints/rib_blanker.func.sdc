@@ -8,7 +8,7 @@ create_clock -name rx_clk -period 2034.5 [get_ports rx_clk]
 set_clock_uncertainty -setup 60 [get_clocks rx_clk]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk]
 
-# The link reset and the scan inputs have no clock in this mode. A virtual clock launches them so that every timer sees them constrained, and the exceptions below bound them.
+# The link reset and the scan ports have no clock in this mode. A virtual clock launches them so that every timer sees them constrained, and the exceptions below bound them.
 create_clock -name async_in -period 2034.5
 
 # VARIATION
@@ -41,9 +41,10 @@ set link_inputs [get_ports {rx_data[*] rx_valid rx_marker}]
 set_input_delay {*}$outside -max 950 $link_inputs
 set_input_delay {*}$outside -min 60 $link_inputs
 
-# LINK RESET AND SCAN INPUTS (async_in)
+# LINK RESET AND SCAN PORTS (async_in)
 
 set_input_delay 0 -clock async_in [get_ports {rx_rst_n scan_in[*]}]
+set_output_delay 0 -clock async_in [get_ports {scan_out[*]}]
 
 # FFT WORDS (core_clk)
 

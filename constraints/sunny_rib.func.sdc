@@ -14,7 +14,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
-# The resets and the scan inputs have no clock in this mode. A virtual clock launches them so that every timer sees them constrained, and the exceptions below bound them.
+# The resets and the scan ports have no clock in this mode. A virtual clock launches them so that every timer sees them constrained, and the exceptions below bound them.
 create_clock -name async_in -period 2034.5
 
 # VARIATION
@@ -51,9 +51,10 @@ foreach partition {0 1 2 3} {
   set_input_delay {*}$outside -min 60 $link_inputs
 }
 
-# RESETS AND SCAN INPUTS (async_in)
+# RESETS AND SCAN PORTS (async_in)
 
 set_input_delay 0 -clock async_in [get_ports {core_rst_n cfg_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 scan_in[*]}]
+set_output_delay 0 -clock async_in [get_ports {scan_out[*]}]
 
 # FFT WORDS (core_clk)
 
@@ -121,13 +122,6 @@ set_max_delay 2034.5 -ignore_clock_latency -from [get_ports rx_rst_n1] -to [get_
 set_max_delay 2034.5 -ignore_clock_latency -from [get_ports rx_rst_n2] -to [get_pins u_blanker2/rx_rst_n]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_ports rx_rst_n3] -to [get_pins u_blanker3/rx_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-
-# The synchronised core reset also clears each partition's receive side, which takes it through its own rx_clk synchroniser. The partition view times that pin against rx_clk, so the crossing is bounded to one rx_clk period with no hold check.
-foreach partition {0 1 2 3} {
-  set reset_pin [get_pins u_blanker$partition/core_rst_n]
-  set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_pin -to [get_clocks rx_clk$partition]
-  set_false_path -hold -from [get_clocks core_clk] -through $reset_pin -to [get_clocks rx_clk$partition]
-}
 
 # The floor in a statistics record is at most 32 bits, so bit 5 of its exponent (record bit 17) is always 0 and the partition view gives it no arc.
 set_case_analysis 0 [get_pins {u_blanker*/stat_data[17]}]

@@ -273,7 +273,7 @@ A write to a detector register takes effect on every antenna within 8 core cycle
 Resets
 ------
 
-Each reset is active low and is synchronised in its own domain by two flops and one more register, so it takes effect three cycles of its clock after it is asserted and ends three cycles after it is released. The top synchronises ``core_rst_n`` and ``cfg_rst_n``. Each partition synchronises its own ``rx_rst_n``. Each must be held low for at least 100 ns, which covers both synchronisers and the receive FIFO's clear handshake with the slowest clock it involves (four rx_clk cycles and four core_clk cycles).
+Each reset is active low and is synchronised in its own domain by two flops and one more register, so it takes effect three cycles of its clock after it is asserted and ends three cycles after it is released. The top synchronises ``core_rst_n`` and ``cfg_rst_n``. The partitions take the core reset from the top's synchroniser one cycle early and register it at their edge, so every core_clk register leaves reset in the same cycle. Each partition synchronises its own ``rx_rst_n``. Each must be held low for at least 100 ns, which covers both synchronisers and the receive FIFO's clear handshake with the slowest clock it involves (four rx_clk cycles and four core_clk cycles).
 
 .. list-table::
    :header-rows: 1

@@ -175,7 +175,7 @@ Every ``stat_`` and ``ctl_`` bit is registered on both sides of the edge.
      - clocks
    * - ``core_rst_n``
      - in
-     - core reset, already synchronised at the top
+     - core reset, synchronised at the top and registered at the partition edge
    * - ``rx_rst_n``
      - in
      - link reset, synchronised inside the partition

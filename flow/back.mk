@@ -1,24 +1,41 @@
 # BACK END STAGES
 # The stage runner and the constraints variables come from the Makefile, which includes this file.
 BACK_OPENROAD := timeout 4h openroad -exit -no_init -threads 8
-BACK_COMMON := $(OPENROAD_COMMON) $(FUNC_SDC_rib_blanker)
+BACK_COMMON = $(OPENROAD_COMMON) $(FUNC_SDC_$*) constraints/$*.shift.sdc
+
+# The top's stages from the clock tree on read the routed partition's views.
+BLOCK_VIEWS_rib_blanker :=
+BLOCK_VIEWS_sunny_rib := build/views
+BLOCK_INPUTS_rib_blanker :=
+BLOCK_INPUTS_sunny_rib := build/views/rib_blanker/rib_blanker.lef build/views/rib_blanker/rib_blanker_SS.lib \
+  build/views/rib_blanker/rib_blanker_TT.lib build/views/rib_blanker/rib_blanker_FF.lib build/rib_blanker/final.gds
+BACK_ENV = LEVEL=$* FUNC_SDC=$(FUNC_SDC_$*) BLOCK_VIEWS=$(BLOCK_VIEWS_$*)
+
+sunny_rib-cts: rib_blanker-views
 
 # SCAN STITCHING
-rib_blanker-stitch: rib_blanker-place
-	$(call stage,rib_blanker,4b_stitch,$(BACK_COMMON) flow/stitch.tcl build/rib_blanker/4_place.odb,build/rib_blanker/4b_stitch.odb,\
-	  LEVEL=rib_blanker FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/stitch.tcl)
+%-stitch: %-place
+	$(call stage,$*,4b_stitch,$(BACK_COMMON) flow/stitch_$*.tcl build/$*/4_place.odb,build/$*/4b_stitch.odb,\
+	  $(BACK_ENV) BLOCK_VIEWS= $(BACK_OPENROAD) flow/stitch_$*.tcl)
 
 # CLOCK TREES
-rib_blanker-cts: rib_blanker-stitch
-	$(call stage,rib_blanker,5_cts,$(BACK_COMMON) flow/cts.tcl build/rib_blanker/4b_stitch.odb,build/rib_blanker/5_cts.odb,\
-	  LEVEL=rib_blanker FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/cts.tcl)
+%-cts: %-stitch
+	$(call stage,$*,5_cts,$(BACK_COMMON) flow/cts_$*.tcl flow/shift_hold.tcl build/$*/4b_stitch.odb $(BLOCK_INPUTS_$*),build/$*/5_cts.odb,\
+	  $(BACK_ENV) $(BACK_OPENROAD) flow/cts_$*.tcl && $(BACK_ENV) $(BACK_OPENROAD) flow/shift_hold.tcl)
 
 # ROUTING
-rib_blanker-route: rib_blanker-cts
-	$(call stage,rib_blanker,6_route,$(BACK_COMMON) flow/route.tcl build/rib_blanker/5_cts.odb,build/rib_blanker/6_route.odb,\
-	  LEVEL=rib_blanker FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/route.tcl)
+%-route: %-cts
+	$(call stage,$*,6_route,$(BACK_COMMON) flow/route.tcl build/$*/5_cts.odb $(BLOCK_INPUTS_$*),build/$*/6_route.odb,\
+	  $(BACK_ENV) $(BACK_OPENROAD) flow/route.tcl)
 
 # FILL, VIEWS AND GDS
-rib_blanker-final: rib_blanker-route
-	$(call stage,rib_blanker,final,$(BACK_COMMON) flow/finish.tcl build/rib_blanker/6_route.odb,build/rib_blanker/final.gds,\
-	  LEVEL=rib_blanker FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/finish.tcl)
+%-final: %-route
+	$(call stage,$*,final,$(BACK_COMMON) flow/finish.tcl build/$*/6_route.odb $(BLOCK_INPUTS_$*),build/$*/final.gds,\
+	  $(BACK_ENV) $(BACK_OPENROAD) flow/finish.tcl)
+
+# ROUTED PARTITION VIEWS
+# One session per corner, because a session with several corners loaded gives the fast
+# view the slow clock-to-output and hides hold misses at the top.
+rib_blanker-views: rib_blanker-final
+	$(call stage,rib_blanker,views,$(BACK_COMMON) flow/views.tcl build/rib_blanker/final.odb build/rib_blanker/final.spef,build/views/rib_blanker/rib_blanker_FF.lib,\
+	  for corner in SS TT FF; do LEVEL=rib_blanker CORNER=$$corner FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/views.tcl || exit 1; done)

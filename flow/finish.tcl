@@ -3,15 +3,7 @@ set_thread_count 8
 suppress_message STA 1111
 suppress_message STA 1140
 
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach name $macros {
-    read_liberty -corner $corner [macro_lib $name]
-  }
-}
+read_corner_views {SS FF}
 read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_constraints [constraints_file]
@@ -55,13 +47,15 @@ write_verilog -remove_cells [concat $tap_cell $fillers] $out/final.v
 set fh [open $platform_dir/KLayout/asap7.lyt]
 set tech [read $fh]
 close $fh
-set lefs [concat [list $tech_lef] $cell_lefs [lmap name $macros {macro_lef $name}]]
+set lefs [concat [list $tech_lef] $cell_lefs [lmap name $macros {macro_lef $name}] \
+  [lmap name $black_boxes {string cat [block_dir $name]/$name.lef}]]
 set tech [regsub {<lef-files>.*?</lef-files>} $tech [join [lmap lef $lefs {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]]
 set fh [open $out/klayout.lyt w]
 puts -nonewline $fh $tech
 close $fh
 
 set cell_gds [lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+lappend cell_gds {*}[lmap name $black_boxes {file normalize build/$name/final.gds}]
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 file delete $out/final.gds
 exec timeout 20m klayout -zz -rd design_name=$design -rd in_def=$out/final.def \
@@ -89,15 +83,19 @@ close $fh
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/reports/final_timing.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $out/reports/final_timing.txt
 
+set clocks [lmap clock [all_clocks] {
+  if {![llength [get_property $clock sources]]} continue
+  get_name $clock
+}]
 set fh [open $out/reports/final_clocks.txt w]
-foreach clock {core_clk rx_clk} {
+foreach clock $clocks {
   foreach corner {SS FF} {
     puts $fh [format "%s %s mean register insertion %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
   }
 }
 close $fh
 foreach corner {SS FF} {
-  report_clock_latency -clocks {core_clk rx_clk} -scenes $corner -digits 1 >> $out/reports/final_clocks.txt
+  report_clock_latency -clocks $clocks -scenes $corner -digits 1 >> $out/reports/final_clocks.txt
 }
 
 set cell_area 0.0

@@ -2,9 +2,38 @@ set level $::env(LEVEL)
 source flow/platform.tcl
 source flow/settings_$level.tcl
 set out build/$level
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+  set out $::env(BUILD_DIR)
+}
 file mkdir $out/reports
 set_thread_count 4
 suppress_message STA 1212
+
+# Partition views: abstracts of the placed partition for floorplan and placement, views of
+# the routed partition (BLOCK_VIEWS=build/views) from the clock tree on
+proc block_dir {name} {
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    return $::env(BLOCK_VIEWS)/$name
+  }
+  return build/$name
+}
+
+# Views of every corner in one session, for the stages after placement
+proc read_corner_views {corners} {
+  global macros black_boxes
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach name $macros {
+      read_liberty -corner $corner [macro_lib $name]
+    }
+    foreach name $black_boxes {
+      read_liberty -corner $corner [block_dir $name]/${name}_$corner.lib
+    }
+  }
+}
 
 # Views of one corner, for the netlist or a stage's database
 proc load_design {input {corner SS}} {
@@ -18,7 +47,7 @@ proc load_design {input {corner SS}} {
       read_lef [macro_lef $name]
     }
     foreach name $black_boxes {
-      read_lef build/$name/$name.lef
+      read_lef [block_dir $name]/$name.lef
     }
   }
   foreach lib [corner_libs $corner] {
@@ -28,7 +57,7 @@ proc load_design {input {corner SS}} {
     read_liberty [macro_lib $name]
   }
   foreach name $black_boxes {
-    read_liberty build/$name/${name}_$corner.lib
+    read_liberty [block_dir $name]/${name}_$corner.lib
   }
   if {[file extension $input] eq ".v"} {
     read_verilog $input

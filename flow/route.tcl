@@ -3,15 +3,7 @@ set_thread_count 8
 suppress_message STA 1111
 suppress_message STA 1140
 
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach name $macros {
-    read_liberty -corner $corner [macro_lib $name]
-  }
-}
+read_corner_views {SS FF}
 read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints [constraints_file]

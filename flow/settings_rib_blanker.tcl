@@ -22,6 +22,13 @@ set pins_north {core_clk core_rst_n fft_data* stat_* ctl_* scan_*}
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREES
+# Means at SS with placement parasitics, each the specification's flat mean less the top's
+# delay to the partition pin (about 110 ps on core_clk, 30 ps on rx_clk), plus the 10 to
+# 25 ps by which the estimate came out above the extracted tree after routing.
+set clock_latency_target {core_clk 415 rx_clk 400}
+set macro_clock_lead 20.0
+
 # ROUTING
 set min_layer M2
 set max_layer M6

@@ -29,6 +29,16 @@ module rib_blanker #(
 
   assign scan_out = '0;
 
+  // CORE RESET
+
+  // The pin is registered like every other edge signal. The top drives it one cycle
+  // ahead of its own reset, so both levels leave reset in the same cycle.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   // CONTROL CAPTURE
 
   logic [11:0] shift;
@@ -72,7 +82,7 @@ module rib_blanker #(
     .rx_valid      (rx_valid),
     .rx_marker     (rx_marker),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
@@ -93,7 +103,7 @@ module rib_blanker #(
 
   rib_frame_align u_align (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
@@ -122,7 +132,7 @@ module rib_blanker #(
     .NUM_LENGTHS (NUM_LENGTHS)
   ) u_detector (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .pair_valid    (pair_valid),
     .pair_index    (pair_index),
@@ -164,7 +174,7 @@ module rib_blanker #(
 
   rib_delay_line u_delay (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .link_reset     (link_reset),
     .pair_valid     (pair_valid),
@@ -190,7 +200,7 @@ module rib_blanker #(
 
   rib_mask u_mask (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .hangover       (hangover),
     .entry_valid    (entry_valid),
@@ -210,7 +220,7 @@ module rib_blanker #(
 
   rib_output u_output (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .prefix         (prefix),
     .leave_valid    (leave_valid),

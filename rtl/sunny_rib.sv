@@ -95,7 +95,7 @@ module sunny_rib (
   rib_blanker u_blanker0 (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk0),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_early_n),
     .rx_rst_n      (rx_rst_n0),
     .rx_data       (rx0_data),
     .rx_valid      (rx0_valid),
@@ -119,7 +119,7 @@ module sunny_rib (
   rib_blanker u_blanker1 (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk1),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_early_n),
     .rx_rst_n      (rx_rst_n1),
     .rx_data       (rx1_data),
     .rx_valid      (rx1_valid),
@@ -143,7 +143,7 @@ module sunny_rib (
   rib_blanker u_blanker2 (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk2),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_early_n),
     .rx_rst_n      (rx_rst_n2),
     .rx_data       (rx2_data),
     .rx_valid      (rx2_valid),
@@ -167,7 +167,7 @@ module sunny_rib (
   rib_blanker u_blanker3 (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk3),
-    .core_rst_n    (core_reset_n),
+    .core_rst_n    (core_reset_early_n),
     .rx_rst_n      (rx_rst_n3),
     .rx_data       (rx3_data),
     .rx_valid      (rx3_valid),

@@ -54,7 +54,7 @@ output_ns = [-0.025, 0.620]
 # Record port and control bus are registered on both sides. The longest run, from partition 0
 # or 3 to the collector in the middle of the strip, is about 230 um of M7 with three repeaters,
 # about 200 ps. The rest of the 911 ps after uncertainty is split evenly, so the far side and
-# the wire take 355 + 200 = 555 ps. core_rst_n comes from the top's reset register alike.
+# the wire take 355 + 200 = 555 ps. core_rst_n comes from the top's reset synchroniser and is registered here alike.
 [[timing.port]]
 name = ["stat_ready", "ctl_*", "core_rst_n"]
 modes = ["func"]
@@ -103,7 +103,7 @@ reason = "Gray pointers, clear handshake and drop toggle of the receive FIFO, ea
 # The core reset is synchronous to core_clk everywhere else, so the entry names its one crossing.
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n"]
+from = ["core_reset_n*"]
 to = ["u_fifo.u_core_reset_sync.meta*"]
 modes = ["func"]
 reason = "core reset level seen by the rx side of the receive FIFO"

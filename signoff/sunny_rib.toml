@@ -18,9 +18,9 @@ sdc = ["constraints/sunny_rib.shift.sdc"]
 
 [[macro]]
 name = "rib_blanker"
-lef = "build/rib_blanker/rib_blanker.lef"
+lef = "build/views/rib_blanker/rib_blanker.lef"
 gds = "build/rib_blanker/final.gds"
-lib = { SS = "build/rib_blanker/rib_blanker_SS.lib", TT = "build/rib_blanker/rib_blanker_TT.lib", FF = "build/rib_blanker/rib_blanker_FF.lib" }
+lib = { SS = "build/views/rib_blanker/rib_blanker_SS.lib", TT = "build/views/rib_blanker/rib_blanker_TT.lib", FF = "build/views/rib_blanker/rib_blanker_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

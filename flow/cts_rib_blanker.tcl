@@ -3,15 +3,7 @@ set_thread_count 8
 suppress_message STA 1111
 suppress_message STA 1140
 
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach name $macros {
-    read_liberty -corner $corner [macro_lib $name]
-  }
-}
+read_corner_views {SS FF}
 read_db $out/4b_stitch.odb
 read_constraints [constraints_file]
 set_parasitics_estimate
@@ -156,11 +148,12 @@ estimate_parasitics -placement
 puts [format "branch balancing: %d delay buffers, targets %s ps" $delay_count $balance_target]
 
 # MACRO CLOCKS ON THE REGISTER TREE
-# A macro clock pin loads 25 fF, so each macro gets a buffer of its own, fed from the
-# free tree net nearby whose arrival is closest to two clock buffers (55 ps at SS) ahead
-# of the registers that drive its inputs. The macro is then clocked about one buffer
-# early, which covers most of its 50 ps input hold. Nets behind a clock gate are never
-# used, and a micron of distance weighs as much as 0.25 ps of arrival.
+# A macro clock pin loads 25 fF, so each macro gets a buffer of its own, fed from a free
+# tree net nearby. The macro should be clocked macro_clock_lead ahead of the registers
+# that drive its inputs, which covers most of its 50 ps input hold. The buffer and its
+# wire take 60 to 100 ps, so the feeding net is picked by trial: after each round the
+# arrival at the macro pin is measured and the next pick corrects the error. Nets behind
+# a clock gate are never used, and a micron of distance weighs as much as 0.25 ps.
 proc free_tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -179,8 +172,32 @@ proc free_tree_nets {net} {
 proc output_arrival {inst} {
   return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] arrival_max_rise]
 }
+proc macro_pin_arrival {iterm} {
+  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+proc nearest_tree_net {clock pin_box target} {
+  global block dbu
+  set best ""
+  set best_cost 1e9
+  foreach net [free_tree_nets [[$block findBTerm $clock] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver [$driver getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
+    set cost [expr {abs([output_arrival $driver] - $target) + 0.25 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
 
-set fh [open $out/reports/cts_macro_clocks.txt w]
+set macro_entries {}
 set macro_count 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
@@ -198,52 +215,59 @@ foreach entry $macro_clocks {
   foreach cell $registers {
     set register_arrival [expr {$register_arrival + [get_property [get_pins -of_objects $cell -filter "name==CLK"] arrival_max_rise]}]
   }
-  set target [expr {$register_arrival / [llength $registers] - 55.0}]
+  set goal [expr {$register_arrival / [llength $registers] - $macro_clock_lead}]
 
   set pin_box [$iterm getBBox]
-  set best ""
-  set best_cost 1e9
-  foreach net [free_tree_nets [[$block findBTerm $clock] getNet]] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver [$driver getInst]
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
-    set cost [expr {abs([output_arrival $driver] - $target) + 0.25 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival [output_arrival $driver]
-    }
-  }
   incr macro_count
   set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_$macro_count]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block macro_clock_$macro_count]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [nearest_tree_net $clock $pin_box [expr {$goal - 80.0}]]
   [$buffer findITerm Y] connect $macro_net
   $iterm connect $macro_net
-  puts $fh [format "%s/%s on %s, driver arrival %.1f ps against %.1f ps" [$macro getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_arrival $target]
+  lappend macro_entries [list $iterm $clock $buffer $goal [expr {$goal - 80.0}]]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set updated {}
+  set worst 0.0
+  foreach entry $macro_entries {
+    lassign $entry iterm clock buffer goal target
+    set error [expr {[macro_pin_arrival $iterm] - $goal}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) > 8.0 && $round < 4} {
+      set target [expr {$target - $error}]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [nearest_tree_net $clock [$iterm getBBox] $target]
+    }
+    lappend updated [list $iterm $clock $buffer $goal $target]
+  }
+  set macro_entries $updated
+  puts [format "macro clocks, round %d: worst error %.1f ps" $round $worst]
+}
+
+set fh [open $out/reports/cts_macro_clocks.txt w]
+foreach entry $macro_entries {
+  lassign $entry iterm clock buffer goal target
+  puts $fh [format "%s/%s on %s, pin arrival %.1f ps against %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[[$buffer findITerm A] getNet] getName] [macro_pin_arrival $iterm] $goal]
 }
 close $fh
-estimate_parasitics -placement
 
 # ROOT DELAY
-# The register trees are shorter than the level's mean insertion, so a chain of buffers
-# at each clock port brings the mean up to it. The first buffer adds less than the rest,
-# so each batch covers only half the gap at the last step, and the chain stops within
-# half a buffer of the target.
-set target_latency {core_clk 500 rx_clk 420}
+# Where a register tree is shorter than its target, a chain of buffers at the clock port
+# brings the mean up to it. The first buffer adds less than the rest, so each batch
+# covers only half the gap at the last step, and the chain stops within half a buffer of
+# the target.
 foreach clock {core_clk rx_clk} {
   set port_box [[$block findBTerm $clock] getBBox]
   set x [expr {[$port_box xMin] / double($dbu)}]
   set y [expr {min(max([$port_box yMin] / double($dbu), 6.0), [[$block getDieArea] yMax] / double($dbu) - 6.0)}]
-  set target [dict get $target_latency $clock]
+  set target [dict get $clock_latency_target $clock]
   set start [mean_clock_arrival $clock SS]
   set mean $start
   set batch 1
