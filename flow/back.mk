@@ -37,5 +37,5 @@ sunny_rib-cts: rib_blanker-views
 # One session per corner, because a session with several corners loaded gives the fast
 # view the slow clock-to-output and hides hold misses at the top.
 rib_blanker-views: rib_blanker-final
-	$(call stage,rib_blanker,views,$(BACK_COMMON) flow/views.tcl build/rib_blanker/final.odb build/rib_blanker/final.spef,build/views/rib_blanker/rib_blanker_FF.lib,\
+	$(call stage,rib_blanker,views,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl $(FUNC_SDC_rib_blanker) flow/views.tcl build/rib_blanker/final.odb build/rib_blanker/final.spef,build/views/rib_blanker/rib_blanker_FF.lib,\
 	  for corner in SS TT FF; do LEVEL=rib_blanker CORNER=$$corner FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/views.tcl || exit 1; done)

@@ -34,11 +34,21 @@ set ram_slots [list \
   [list [expr {$core_left + $ram_width + $channel}] R0] \
   [list [expr {$core_left + 2 * $ram_width + $channel}] MY] \
   [list [expr {$core_right - $ram_width}] R0]]
+
+# The upper row sits on the core edge. A macro's M4 obstruction counts as wide metal and needs
+# 0.072 um to any other shape, while the upper row has its VSS rail on its south edge and
+# read_data[0] 0.048 um above it, so the rows must not touch. The lower row drops to the next
+# multiple of 2.16 um below that clearance, where the rows and the M4 tracks of its pins line
+# up, which leaves a gap of 0.24 um.
+set row_clearance 0.072
+set row_step [expr {round(2.16 * $dbu)}]
+set upper_y [expr {round(($core_top - $ram_height) * $dbu)}]
+set lower_y [expr {($upper_y - round(($row_clearance + $ram_height) * $dbu)) / $row_step * $row_step}]
+set ram_rows [list [expr {$upper_y / double($dbu)}] [expr {$lower_y / double($dbu)}]]
 foreach ram $rams {
   set index [lsearch $rams $ram]
-  set row [expr {$index / 4}]
+  set y [lindex $ram_rows [expr {$index / 4}]]
   lassign [lindex $ram_slots [expr {$index % 4}]] x orient
-  set y [expr {$core_top - ($row + 1) * $ram_height}]
   place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orient
 }
 
@@ -63,7 +73,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # The channels hold the macro registers but also carry every macro pin, so their cell
 # density is capped to leave room for routing at the channel mouths.
 foreach x [list [expr {$core_left + $ram_width}] [expr {$core_right - $ram_width - $channel}]] {
-  create_blockage -region [list $x [expr {$core_top - 2 * $ram_height}] [expr {$x + $channel}] $core_top] -max_density 50
+  create_blockage -region [list $x [lindex $ram_rows 1] [expr {$x + $channel}] $core_top] -max_density 50
 }
 
 # PINS
