@@ -295,7 +295,7 @@ The die is a 1.6:1 rectangle with the four partitions in a row along the south e
 Partition
 ~~~~~~~~~
 
-Data flows from the rx pins on the south edge to the ``fft_``, ``stat_`` and ``ctl_`` pins on the north edge. The two register files sit at the south edge beside the rx pins, the detector fills the middle, and the eight delay-line macros fill the north half in two rows of two facing pairs. The west macro of each pair is mirrored, so both face a logic channel that holds their address and data registers. Partitions route on M1 to M6 with their supply pins on M6.
+Data flows from the rx pins on the south edge to the ``fft_``, ``stat_`` and ``ctl_`` pins on the north edge. The two register files sit at the south edge beside the rx pins, the detector fills the middle, and the eight delay-line macros fill the north half in two rows of two facing pairs. The west macro of each pair is mirrored, so both face a logic channel that holds their address and data registers. The lower row stands 0.24 um below the upper one, since a macro's M4 obstruction is wide metal and needs 0.072 um to the upper row's pins, and 0.24 um is the first step of 2.16 um that keeps the rows and pin tracks aligned. Partitions route on M1 to M6 with their supply pins on M6.
 
 The sizes follow from the macros and the 52% standard-cell utilization of the first placement. The plan started from 25,000 cells, about 100 x 150 um. The first synthesis gave 45,736 cells with 6,866 um2 of cell area (runs/), so the partition was sized again from that area:
 
@@ -333,7 +333,7 @@ Power
 
 Each partition has M1 rails, M5 and M6 straps (also over the macros) and its supply pins on M6. The top has M7 straps that land on the partitions' M6 straps and on its own grid, and M8 and M9 straps above. The SoC's bumps for each rail sit on a 50 um pitch, and each bump feeds several points along the M9 straps under its pad.
 
-Static IR drop is 3% of the supply in all, split as 0.75% inside a partition and 2.25% at the top, since the drops of the two levels add. The delay-line macros alone put 8 x 1.2 mW on 21,180 um2, about 0.45 W/mm2 across a partition and 1.0 W/mm2 over the macro rows (110 x 88 um), before any logic. Macro power for IR is 1.2 mW per 256x64, 0.8 mW per 64x64 and 2.0 mW per 256x128.
+Static IR drop is 3% of the supply in all, split as 0.75% inside a partition and 2.25% at the top, since the drops of the two levels add. The delay-line macros alone put 8 x 1.2 mW on 21,180 um2, about 0.45 W/mm2 across a partition and 1.0 W/mm2 over the macro rows (110 x 88 um), before any logic. For IR, each macro's Liberty power is raised by 1.2 mW per 256x64, 0.8 mW per 64x64 and 2.0 mW per 256x128.
 
 Clock trees
 -----------

@@ -30,8 +30,10 @@ foreach entry $macro_clocks {
 }
 
 # CLOCK TREES
+# Leaf clusters are kept within 30 um, since a 16-sink cluster stretched 80 um along a
+# macro channel broke the 60 ps clock slew limit at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
   -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L
 
 # BRANCH BALANCING

@@ -119,8 +119,18 @@ proc chain_order {flops start_x band} {
 
 # STITCHING
 # SDFH has only QN, so each link inverts and the tester patterns account for the
-# parity of each chain. A chain never ends on the first stage of a synchroniser,
-# which would put the metastable node on a port.
+# parity of each chain. A chain never ends on the first stage of a synchroniser, which
+# would put the metastable node on a port, nor on a register that another domain reads
+# through a listed crossing, which would add the port as a second reader.
+set chain_end_avoid {*meta* u_fifo.side_kind* u_fifo.write_gray* u_fifo.read_gray* u_fifo.clear_* u_fifo.drop_toggle*}
+proc avoided_end {name} {
+  foreach pattern $::chain_end_avoid {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach k [dict keys $members] {
   set in_bterm [$block findBTerm "scan_in\[$k\]"]
   set out_bterm [$block findBTerm "scan_out\[$k\]"]
@@ -129,7 +139,7 @@ foreach k [dict keys $members] {
   set order [chain_order [dict get $members $k] [$in_box xCenter] $band]
 
   set last [expr {[llength $order] - 1}]
-  while {[string match *meta* [[lindex $order $last] getName]]} {
+  while {[avoided_end [[lindex $order $last] getName]]} {
     incr last -1
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
