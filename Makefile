@@ -116,3 +116,16 @@ include flow/back.mk
 
 # OWN SIGN-OFF SCRIPTS
 include scripts/checks.mk
+
+# SIGN-OFF
+# Both levels to GDS, then the sign-off command at each level and the own checks. Every
+# part runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: rib_blanker-views sunny_rib-final
+	@mkdir -p build/signoff
+	@rm -f build/signoff/status
+	for level in rib_blanker sunny_rib; do \
+	  timeout 3h signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; echo $$? >> build/signoff/status; \
+	done
+	$(MAKE) -k check-own; echo $$? >> build/signoff/status
+	@! grep -qv '^0$$' build/signoff/status

@@ -83,3 +83,25 @@ Each run that decided something has a record in this folder. The table gives the
      - 4
      - 7,659
      - signoff_partition_first.rst
+   * - partition with registered reset (trial)
+     - 89e9aed
+     - rib_blanker
+     - GDS, sign-off timing checks
+     - 14.3
+     - 0
+     - -1.3 (shift, FF)
+     - 0
+     - 4
+     - 7,681
+     - partition_second_pass.rst
+   * - partition second pass, whole sign-off
+     - fce5439
+     - rib_blanker
+     - GDS, signoff
+     - 12.4
+     - 0
+     - -1.0 (FF)
+     - 0
+     - 0
+     - 7,678
+     - partition_second_pass.rst

@@ -114,6 +114,15 @@ from = ["u_fifo.side_kind*"]
 modes = ["func"]
 reason = "marker and fill side band of the receive FIFO, read on core_clk once the synchronised write pointer covers the entry"
 
+# The rx_clk chain ends on a register of the FIFO's rx side, and the port that it drives is
+# read by the tester in shift mode alone.
+[[crossing]]
+scheme = "other"
+from = ["u_fifo.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the rx_clk scan chain's last register drives scan_out[3], which carries nothing in func mode and is read only by the tester in shift mode"
+
 # POWER
 
 [power]
