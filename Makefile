@@ -75,12 +75,19 @@ check-floorplan-%:
 	LEVEL=$* $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee build/check/$*.log
 
 # LAYOUT PICTURES
-# The committed pictures in runs/ are made here from the placed databases.
+# The committed pictures in runs/ are made here, from the placed databases and from the
+# routed ones before fill, whose fillers would hide the cells.
 %-picture: %-place
 	@mkdir -p build/$*/picture
 	echo "read_db build/$*/4_place.odb; write_def build/$*/picture/$*.def" > build/$*/picture/def.tcl
 	$(OPENROAD) build/$*/picture/def.tcl > build/$*/picture/def.log 2>&1
 	python3 flow/picture.py build/$*/picture/$*.def build/$*/picture/$*_place.png $(if $(filter sunny_rib,$*),build/rib_blanker/rib_blanker.lef)
+
+%-picture-routed: %-route
+	@mkdir -p build/$*/picture
+	echo "read_db build/$*/6_route.odb; write_def build/$*/picture/$*_route.def" > build/$*/picture/route_def.tcl
+	$(OPENROAD) build/$*/picture/route_def.tcl > build/$*/picture/route_def.log 2>&1
+	python3 flow/picture.py build/$*/picture/$*_route.def build/$*/picture/$*_route.png $(if $(filter sunny_rib,$*),build/rib_blanker/rib_blanker.lef)
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Irtl --top-module sunny_rib $(RTL) $(MODELS)

@@ -33,8 +33,23 @@ set max_layer M7
 set supply_pin_layer M9
 
 # SCAN
+# The top's own chains sit on ports 16 to 18, after the partitions' 16.
 set scan_chains 3
+set scan_chain_clocks {16 core_clk 17 core_clk 18 cfg_clk}
 
 # Scan outputs carry no function in func mode, where the SDC cuts them with a
 # false path, so the placement check does not count them as unconstrained.
 set unconstrained_ports {scan_out*}
+
+# CLOCK TREES
+# Mean insertion at SS, flat over the top's registers and the partitions' registers
+set clock_latency_targets {core_clk 500 rx_clk 420}
+# Every clock buffer is SLVT. On the partitions' paths that takes about 40 ps off the
+# core_clk path, and on the top's tree it keeps the two levels together at FF, because
+# an LVT tree speeds up more from SS to FF than those paths, whose delay is largely wire.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set partition_clock_buffers {port BUFx12f_ASAP7_75t_SL hub BUFx12f_ASAP7_75t_SL branch BUFx12f_ASAP7_75t_SL rx BUFx4f_ASAP7_75t_SL}
+set port_register_window 35.0
+set hold_area_limit 10.0
