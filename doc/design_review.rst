@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading of the plan added the cases S1 to S6. Each finding below was fixed in the plan, and the specification and interface note carry the fix. The last column names the testbench run (``+case=NAME`` of ``sunny_rib_tb``, inputs in tests/cases) or the flow run that covers the finding. Every bench run named here passes on the RTL (runs/bench_mutants.rst). Of the flow runs, the floorplan check (R14) passes in CI and the first synthesis's counts (R18) are recorded in runs/. The collector itself came to 1,449 cells, but the top as a whole is 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler, so R18's size concern is still open. The IR drop (R15), flat timing and hold-buffer report at FF (R16) and the clocks check (R17) need routed databases and have not been run yet.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading of the plan added the cases S1 to S6. Each finding below was fixed in the plan, and the specification and interface note carry the fix. The last column names the testbench run (``+case=NAME`` of ``sunny_rib_tb``, inputs in tests/cases) or the flow run that covers the finding. Every bench run named here passes on the RTL (runs/bench_mutants.rst). Of the flow runs, the floorplan check (R14) passes in CI and the first synthesis's counts (R18) are recorded in runs/. The collector itself came to 1,449 cells, but the top as a whole is 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler, so R18's size concern is still open. On the routed levels, sign-off's ``ir`` check (R15) passes in the partition (0.30%) and misses at the top (2.52% against 2.25%). The flat timing script at FF (R16) misses hold in both modes, and the hold-buffer report puts 7.85% of the partition's and 10.3% of the top's cell area in hold buffers, mostly on scan links and, at the top, on the rx inputs. Sign-off's ``clocks`` check (R17) holds the partition's port registers within 38.1 ps of the mean against 47, and the insertion and skew script finds them 37.7 ps from the flat mean against the plan's 35 (runs/partition_second_pass.rst, runs/top_first_pass.rst).
 
 Function
 --------

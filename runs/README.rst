@@ -105,3 +105,14 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 7,678
      - partition_second_pass.rst
+   * - top first pass, whole sign-off
+     - 9373f7e
+     - sunny_rib
+     - GDS, signoff
+     - 10.4 (flow)
+     - 0
+     - -12.0 (func), -335 (shift)
+     - 0
+     - 0
+     - 7,151
+     - top_first_pass.rst

@@ -64,6 +64,29 @@ from = ["u_reg_block.hold_*", "u_reg_block.core_rdata*"]
 modes = ["func"]
 reason = "held command and read data, stable from before the synchronised request or acknowledge that enables their capture"
 
+# The partitions are hardened blocks, so their own sign-off checks the synchronisers behind
+# these pins, and the scan ports carry nothing in func mode.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_blanker*.rx_rst_n"]
+modes = ["func"]
+reason = "each link reset goes straight to its partition, which synchronises it on its rx_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_blanker*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs are held by the tester in func mode and only shift mode reads them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_blanker*.scan_out", "u_cfg_reset.u_sync.q_reg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chains' last registers drive scan outputs that carry nothing in func mode and are read only by the tester in shift mode"
+
 # POWER
 
 [power]
