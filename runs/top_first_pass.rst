@@ -99,7 +99,7 @@ Sign-off
    SIGNOFF FAIL sunny_rib (not signed off): 23 passed; failed: crossings, ir, drc, slack, electrical, levels
 
 - Setup is met in both modes at every corner. Clocks pass: the top's port registers are within their window and its clock pins under 60 ps of slew at TT.
-- The crossings are the link resets, scan inputs and scan outputs that pass between the top's pins and the partitions' pins, and the cfg_clk chain's last register driving its scan port. They are now listed as scheme ``other`` with their reasons, and the check has not been run again.
+- The crossings are the link resets, scan inputs and scan outputs that pass between the top's pins and the partitions' pins, and the cfg_clk chain's last register driving its scan port. They are now listed as scheme ``other`` with their reasons, and ``signoff run --only crossings`` passes at both levels with those entries (commit 9ff57a8).
 - The DRC markers sit between partitions 0 and 1 near the south edge. They are not diagnosed yet.
 - The drop peaks inside partition 0, where the top's grid feeds the partition's M6 pins, so the top's feed into the partitions needs more straps or vias.
 - The shift-mode hold misses are cfg_clk registers that the core_clk registers of the register block capture in shift mode, where one clock drives both trees. The cfg_clk tree is 144 ps deep and core_clk about 480 ps. The flow's shift repair after the tree reported these paths at +36.6 ps, and why sign-off differs is not diagnosed yet.
