@@ -488,7 +488,15 @@ estimate_parasitics -placement
 raise_mean cfg_clk [get_pins [get_full_name $cfg_root]/A] $cfg_location {mean_clock_arrival cfg_clk SS} $register_mean
 
 # The partition's shift constraints start both pins together, and its rx flops should sit
-# on the senders' trees.
+# on the senders' trees. The pins' window is derived from the partition's crossings: in its
+# shift analysis they hold with at least 30.9 ps at FF from rx_clk flops into core_clk flops
+# and 52.2 ps the other way (107.5 and 102.0 ps at SS; partition fourth pass, on its sign-off
+# parasitics). A gap of 20 ps leaves 10.9 ps for the 4 to 6 ps by which a path inside a block
+# times worse flat than alone. The rx path is cell delay and the core_clk path mostly wire,
+# so the gap moves by about 22 ps from SS to FF, and the 15 ps of the settings cannot be met
+# at both corners by delay cells alone (runs/closure_top_trees.rst). Flat timing in shift
+# mode judges the crossings themselves.
+set shift_pin_window [tcl::mathfunc::max $shift_pin_window 20.0]
 set clock_misses {}
 foreach corner {SS FF} {
   foreach entry $rx_pins {
