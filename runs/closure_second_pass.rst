@@ -64,4 +64,4 @@ The top was taken through placement and scan stitching on the new pin order and 
      - -6.6 to -5.5 ps
      - 15.2 to 16.2 ps
 
-In the same runs the top's registers were raised to 566.1 ps at SS against the partitions' flops at 528.2 ps (estimate, with the 34 ps extraction offset), cfg_clk to 565.4 ps, and the rx flops stood at 432.0 to 440.2 ps at SS. The FF gap does not follow the rx delay added at SS, so its cause is not the rx chain; it has not been diagnosed, and the top has not been routed on these fixes.
+In the same runs the top's registers were raised to 566.1 ps at SS against the partitions' flops at 528.2 ps (estimate, with the 34 ps extraction offset), cfg_clk to 565.4 ps, and the rx flops stood at 432.0 to 440.2 ps at SS. The cause of the FF gap and the window that the fourth tree-stage run passed are in runs/closure_top_trees.rst.
