@@ -16,9 +16,13 @@ sdc = ["constraints/sunny_rib.shift.sdc"]
 
 # MACROS
 
+# The top is laid out on the partition's abstract from its placement, which the floorplan
+# reads so that the top can start before the partition is routed. The routed partition's
+# abstract (build/views, in the hand-off) blocks M1 to M6 and the threshold layers 0.023 um
+# further east, where its routing ends; sign-off's drc on the merged GDS judges that edge.
 [[macro]]
 name = "rib_blanker"
-lef = "build/views/rib_blanker/rib_blanker.lef"
+lef = "build/rib_blanker/rib_blanker.lef"
 gds = "build/rib_blanker/final.gds"
 lib = { SS = "build/views/rib_blanker/rib_blanker_SS.lib", TT = "build/views/rib_blanker/rib_blanker_TT.lib", FF = "build/views/rib_blanker/rib_blanker_FF.lib" }
 
