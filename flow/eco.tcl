@@ -155,8 +155,12 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK SLEW
-# The registers over the limit on a leaf net move behind a buffer at their centre, of the
-# leaf driver's own master where that is a buffer. Only those registers gain the stage.
+# The registers over the limit on a leaf net move to a copy of the leaf driver, placed at
+# their centre and fed from the driver's own input, so that they keep their depth in the
+# tree: a buffer behind the driver would add a stage that the hold repair below cannot see,
+# since its new nets have no parasitics yet (it left -1.6 ps of hold at FF on the top's
+# first routed pass). A driver that is no buffer gets a BUFx8 behind it, as before.
+set extra_nets {}
 if {$mode eq "func"} {
   set slow_nets [dict create]
   foreach pin [slow_clock_pins] {
@@ -167,10 +171,7 @@ if {$mode eq "func"} {
   dict for {name pins} $slow_nets {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
-    set buffer [[$driver getMaster] getName]
-    if {![string match BUF* $buffer]} {
-      set buffer BUFx8_ASAP7_75t_L
-    }
+    set master [$driver getMaster]
     set x 0.0
     set y 0.0
     foreach pin $pins {
@@ -180,14 +181,94 @@ if {$mode eq "func"} {
     }
     incr split_count
     set count [llength $pins]
-    insert_buffer -load_pins $pins -buffer_cell $buffer \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name eco_clock_$split_count -net_name eco_clock_net_$split_count
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {[string match BUF* [$master getName]]} {
+      set copy [odb::dbInst_create $block $master eco_clock_$split_count]
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set leaf [odb::dbNet_create $block eco_clock_net_$split_count]
+      $leaf setSigType CLOCK
+      [$copy findITerm Y] connect $leaf
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $copy setLocation [expr {round($x)}] [expr {round($y)}]
+      $copy setPlacementStatus PLACED
+      # The leaf net lost pins that no changed cell holds, so it is routed again too.
+      lappend extra_nets $net
+    } else {
+      insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_clock_$split_count -net_name eco_clock_net_$split_count
+    }
   }
   puts "clock slew: [dict size $slow_nets] leaf nets split"
 
-  # SLEW AND CAPACITANCE
-  repair_design
+  # DATA SLEW
+  # On a routed database repair_design has no estimate and falls back to wire load models,
+  # with which it found nothing on the top's first routed pass, while sign-off read 14 to 27
+  # scan-enable pins over the limit there. Cell input pins within eco_slew_margin percent
+  # of the limit by the routed parasitics, at any corner, move behind a BUFx8 placed midway
+  # between their net's driver and their centre. Pins of the partitions and of macros, and
+  # clock nets, are left alone. The limit is the kit's default max_transition and the
+  # specification's.
+  set data_slew_limit 320.0
+  # The route of the changes moves neighbouring wires too: on the top's first routed pass
+  # the pins over the limit rose from 11 to 27 across the ECO. The partition's routed
+  # database has no cell pin over 288 ps at any corner, so the margin leaves it unchanged.
+  set eco_slew_margin 10.0
+  set_max_transition [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+  set slow_loads [dict create]
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![string match CORE* [[[$iterm getInst] getMaster] getType]]} {
+        continue
+      }
+      dict set slow_loads [$net getName] $name 1
+    }
+  }
+  set_max_transition $data_slew_limit [current_design]
+  set slew_count 0
+  dict for {name names} $slow_loads {
+    set net [$block findNet $name]
+    set pins [get_pins [dict keys $names]]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    set output [$net getFirstOutput]
+    if {$output ne "NULL"} {
+      set box [[$output getInst] getBBox]
+      set x [expr {($x / $count + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
+      set y [expr {($y / $count + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+    } else {
+      set x [expr {$x / $count}]
+      set y [expr {$y / $count}]
+    }
+    incr slew_count
+    insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
+  }
+  puts "data slew: $slew_count nets buffered"
 }
 
 # HOLD
@@ -339,7 +420,7 @@ proc stranded_nets {} {
 }
 
 # ROUTING
-set changed_nets [stranded_nets]
+set changed_nets [concat [stranded_nets] $extra_nets]
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
