@@ -282,6 +282,33 @@ foreach pin [hold_violators] {
 }
 set_dont_use $hold_cells
 
+# INPUT PORTS AT A LEVEL WITH PARTITION VIEWS
+# An input budget counts from the register nearest its clock's mean. Timed through the
+# partitions' views, that mean is the top's registers' alone; timed flat, it is mostly the
+# partitions' flops, which stand 12 to 20 ps ahead of the top's registers at FF. On the top's
+# routed pass eq_ready into u_factor_unit.u_store.spare_tag[4] held with 6.5 ps here and
+# missed by 4.7 ps flat. At a level with partition views, register inputs that an input port
+# reaches with less than eco_port_hold_margin at any corner get one more delay cell.
+set eco_port_hold_margin 15.0
+if {$mode eq "func" && [llength $black_boxes]} {
+  set port_ends {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -from [all_inputs] -scenes $corner -slack_max $eco_port_hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property [get_cells -of_objects $pin] is_hierarchical] || ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      lappend port_ends [get_full_name $pin]
+    }
+  }
+  foreach pin [lsort -unique $port_ends] {
+    incr mended
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell -buffer_name eco_${mode}_hold_$mended
+  }
+  puts "input ports: [llength [lsort -unique $port_ends]] register inputs given a delay cell"
+}
+
 # PLACEMENT OF NEW CELLS
 set locked {}
 foreach inst [$block getInsts] {
