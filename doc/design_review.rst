@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading of the plan added the cases S1 to S6. Each finding below was fixed in the plan, and the specification and interface note carry the fix.
 
-The last two columns name the run that covers each finding and its state. A bench case is a run of ``sunny_rib_tb`` (``+case=NAME``, inputs in tests/cases), and every one named here passes in sign-off's ``bench`` check at both levels (runs/bench_mutants.rst). The newest case, ``reset_marker``, is not yet among the runs that ``designs/*.json`` list, so for now it passes in ``make bench`` and in the runs recorded there. A figure that a run prints is judged against its goal by sign-off's ``goals`` check. The own scripts are the ``check-own`` targets in scripts/checks.mk. A row whose run still misses is open, and the miss is listed in signoff/pending.
+The last two columns name the run that covers each finding and its state. A bench case is a run of ``sunny_rib_tb`` (``+case=NAME``, inputs in tests/cases), and every one named here passes in sign-off's ``bench`` check at both levels (runs/bench_mutants.rst). A figure that a run prints is judged against its goal by sign-off's ``goals`` check. The own scripts are the ``check-own`` targets in scripts/checks.mk. A row whose run still misses is open, and the miss is listed in signoff/pending.
 
-For R15 to R18 the runs have been made but not all pass. Sign-off's ``ir`` check (R15) passes in the partition (0.30%) and misses at the top (2.52% against 2.25%). The flat timing script at FF (R16) misses hold in both modes, and the hold-buffer report puts 7.85% of the partition's and 10.3% of the top's cell area in hold buffers, mostly on scan links and, at the top, on the rx inputs. Sign-off's ``clocks`` check (R17) holds the partition's port registers within 38.1 ps of the mean against 47, but the insertion and skew script finds them 37.7 ps from the flat mean against the plan's 35 (runs/partition_second_pass.rst, runs/top_first_pass.rst). The first synthesis (R18, runs/synth_num_lengths.rst) put the collector at 1,449 cells, but the top as a whole is 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler, The planned sizes are now corrected unit by unit in the specification (Size), which closes R18: the collector's records stay in the partitions as decided, and the difference lies in the dividers, the LLR scaler and the power squarers. The partition's fourth pass (commit 8105c6a) brings its hold buffers to 2.22% and passes ``ir`` again; R15 to R17 stay open at the top until it is rebuilt on the fixes of runs/closure_constraints.rst and runs/closure_trees_hold.rst.
+For R15 to R18 the runs of the final databases are in runs/top_third_pass.rst. Sign-off's ``ir`` check (R15) passes at both levels: 0.30% in the partition and 1.93% on VDD and 1.78% on VSS at the top, against 0.75% and 2.25%, after the top's M8 straps were doubled. The hold-buffer report (R16) puts 2.22% of the partition's and 2.39% of the top's cell area in hold buffers, and flat timing meets hold at SS and TT in both modes and at FF in shift mode; at FF in func mode it missed by 4.7 ps on one input budget (``eq_ready``) on the database of the top's ECO run 2, which ECO run 3 addresses (see runs/top_third_pass.rst for its result). Sign-off's ``clocks`` check (R17) holds the top's core_clk port registers within 25.4 ps of the mean against 47.05, and the insertion and skew script finds every level's port registers within 25.4 ps (SS) and 19.2 ps (FF) of their mean against the plan's 35. The first synthesis (R18, runs/synth_num_lengths.rst) put the top at 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler; the planned sizes are corrected unit by unit in the specification (Size), which closes R18.
 
 Function
 --------
@@ -172,20 +172,20 @@ Budgets
      - The delay-line macros alone put 1.27 W/mm2 under the top grid, about 2.1% of drop with one feed per bump, against a 2% share.
      - serious
      - Each bump feeds several points along the M9 straps under its pad. The drop is split 0.75% in a partition and 2.25% at the top.
-     - sign-off's ``ir`` check at both levels
-     - open, top miss listed
+     - sign-off's ``ir`` check at both levels (partition fourth pass; top third pass, runs/top_third_pass.rst)
+     - passes
    * - R16
      - A fixed 500 ps neighbour tree against our 290 ps at FF widens the output hold budget by 210 ps, about 12 hold buffers an output bit.
      - serious
      - Neighbour trees scale with the corner as ours do, and our means are centred on 500 ps (core) and 420 ps (rx).
-     - the flat timing script at FF (``check-flat-timing``), the hold-buffer report by path class (``check-hold-buffers``)
-     - open, misses listed
+     - the flat timing script at FF (``check-flat-timing``), the hold-buffer report by path class (``check-hold-buffers``), top third pass (runs/top_third_pass.rst)
+     - open: hold buffers pass; flat FF func hold missed by 4.7 ps on ECO run 2, listed
    * - R17
      - A port register at 595 ps is 55 ps from a 540 ps mean, beyond the 47 ps that sign-off allows.
      - serious
      - Port registers within 35 ps of their level's mean at SS and FF.
-     - sign-off's ``clocks`` check, the insertion and skew script (``check-clocks``)
-     - open, script miss listed
+     - sign-off's ``clocks`` check, the insertion and skew script (``check-clocks``), top third pass (runs/top_third_pass.rst)
+     - passes
    * - R18
      - A collector holding 64 records of B, P and F is 5,760 flops, about 23,000 cells at the top against 17,000.
      - serious
