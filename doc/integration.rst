@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures that the final top run has yet to measure are marked as planned.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from the partition's fourth pass (SIGNOFF PASS) and the top's third pass (runs/top_third_pass.rst).
 
 Hand-off views
 --------------
@@ -116,37 +116,66 @@ At the tree stage of the same run (``cts_clocks.txt``, placement parasitics) the
 Top
 ~~~
 
-The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin.
+The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and sign-off's parasitics (``make check-clocks``, top third pass, database of ECO run 2, runs/top_third_pass.rst); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
 
-   * - figure at SS
-     - planned
-     - latest measured
-   * - core_clk flat mean
-     - 500 ps
-     - partition flops 528.2 ps and top registers 566.1 ps at the tree stage of the run now in progress (``logs/5_cts.log``). The partitions' path needs no delay, because the partition's core_clk tree lands above 400 ps.
-   * - rx_clk0-3 flat mean
-     - 420 ps
-     - 432.0 ps (261.9 ps at FF), same log, pins at 143.4 ps
-   * - cfg_clk registers
-     - at the top's core_clk registers
-     - 565.4 ps, same log
-   * - partition pins, core_clk after rx_clk
-     - within 15 ps at SS and FF
-     - 1.6 to 2.6 ps at SS, 15.7 to 16.6 ps at FF. The tree stage stops on this check, so that run has no ``cts_clocks.txt``.
-   * - least and most, SS, TT and FF
-     - from the final top run
-     - not measured on the present trees
+   * - clock
+     - corner
+     - least (ps)
+     - mean (ps)
+     - most (ps)
+     - source
+   * - ``core_clk``
+     - SS
+     - 493.0
+     - top 540.4, partitions 521.3 to 530.2
+     - 567.8
+     - ``check-clocks``
+   * - ``core_clk``
+     - TT
+     - not measured flat
+     - top 416.8 (port registers)
+     - not measured flat
+     - sign-off ``clocks``
+   * - ``core_clk``
+     - FF
+     - 308.3
+     - top 348.7, partitions 328.7 to 336.5
+     - 372.0
+     - ``check-clocks``
+   * - ``rx_clk0-3``
+     - SS
+     - 429.5 to 430.4
+     - 438.7 to 439.7
+     - 449.9 to 450.8
+     - ``check-clocks``
+   * - ``rx_clk0-3``
+     - FF
+     - 252.8 to 253.3
+     - 260.5 to 261.0
+     - 269.2 to 269.7
+     - ``check-clocks``
+   * - ``cfg_clk``
+     - SS
+     - 546.8
+     - 556.4
+     - 568.0
+     - ``check-clocks``
+   * - ``cfg_clk``
+     - FF
+     - 347.1
+     - 354.1
+     - 364.7
+     - ``check-clocks``
 
-``build/sunny_rib/reports/cts_clocks.txt`` is older. It comes from a tree run before the shift-mode change (rx_clk pins at 40.5 ps, core_clk pins at 145.5 ps), whose routing failed, and must not be used. ``final_clocks.txt`` of the first routed top (commit 9373f7e) gives its registers 482.4 ps (311.5 ps at FF) on core_clk and 143.7 ps (87.7 ps at FF) on cfg_clk, both superseded by the tree changes.
+Flat core_clk skew is 74.8 ps at SS and 63.7 ps at FF (at most 100 ps), and rx_clk skew 20.4 ps at SS (at most 80 ps). The port registers lie within 25.4 ps of their level's mean at SS and 19.2 ps at FF (plan 35 ps); sign-off's port skew at the top is 25.4 ps at SS against 47.05 ps. The top's registers stand 10 to 19 ps after the partitions' flops at SS and 12 to 20 ps at FF, since the partitions' trees shrink more from SS to FF than the top's (runs/known_risks.rst).
 
 Shift mode
 ----------
 
-In shift mode the tester drives one clock into all six clock ports, and ``scan_en`` is held at 1. The top delays each ``rx_clk`` pin to the insertion of its partition's ``core_clk`` pin, so that both pins of a partition are reached within 15 ps (checked at the top's tree stage). The partition's rx_clk tree is shorter than its core_clk tree by the difference of the flat means, so the rx flops still land on the senders' 420 ps in func mode. The cfg_clk tree is delayed until its registers meet the top's core_clk registers, because they launch into the ``ctl_`` registers in shift mode.
+In shift mode the tester drives one clock into all six clock ports, and ``scan_en`` is held at 1. The top delays each ``rx_clk`` pin to the insertion of its partition's ``core_clk`` pin, so that both pins of a partition are reached within 20 ps at SS and FF (checked at the top's tree stage; -5.5 to -6.6 ps at SS and 15.2 to 16.2 ps at FF, core_clk later, runs/closure_top_trees.rst). The partition's rx_clk tree is shorter than its core_clk tree by the difference of the flat means, so the rx flops still land on the senders' 420 ps in func mode. The cfg_clk tree is delayed until its registers meet the top's core_clk registers, because they launch into the ``ctl_`` registers in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -218,34 +247,34 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - 915 / 60
      -
      - rx_clkP at ``u_blanker<p>/rx_clk``
-     - not yet measured
+     - 582.4 / 20.5
    * - ``fftP_data``
      -
      - 470 / -25
      - core_clk
-     - 30.1 / 89.9
+     - 60.6 / 47.5
    * - ``eq_*``
      - 420 / -25
      - 420 / -25
      - core_clk
-     - 40.0 / -2.1 (``eq_ready`` at FF)
+     - 25.4 / 10.0 (``eq_ready`` at FF)
    * - ``llr_in_*``
      - 380 / 40
      - 380 / 40
      - core_clk
-     - 148.0 / 34.2
+     - 74.6 / 23.0
    * - ``llr_out_*``
      - 515 / -25
      - 515 / -25
      - core_clk
-     - 6.1 / 19.1
+     - 14.1 / 28.4
    * - ``cfg_*``
      - 4,500 / 500
      - 4,500 / 500
      - cfg_clk
-     - 4,919.2 / 485.7
+     - 4,852.5 / 451.5
 
-The top's slacks come from sign-off of the first routed top (commit 9373f7e, ``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF. That run had neither the present rx constraints nor the present trees, so every top figure must be measured again on the final top. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from sign-off of the top's third pass (database of ECO run 2, runs/top_third_pass.rst; ``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's views. Timed flat, ``eq_ready`` missed hold at FF by 4.7 ps on that database, because its budget's reference register is a partition flop there; ECO run 3 adds a delay cell on such inputs. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -322,13 +351,13 @@ The drop budget is 3% of the supply, 0.75% inside a partition and 2.25% at the t
      - 0.75%
      - sign-off of the present final database, ``build/signoff/rib_blanker/report.json``
    * - top with partitions
-     - 274.8
-     - 2.52% (17.7 mV in ``u_blanker0``)
-     - 2.33%
-     - 2.25% (missed)
-     - first routed top, commit 9373f7e, ``build/signoff/sunny_rib/report.json``
+     - 275.7
+     - 1.93% (13.5 mV in ``u_blanker0``)
+     - 1.78% (12.5 mV)
+     - 2.25%
+     - sign-off of the top's third pass, database of ECO run 2 (runs/top_third_pass.rst)
 
-Sign-off feeds each net at every supply pin on the level's top supply layer (M6 in the partition, M9 at the top). The bump pattern is not modelled, so the top's drop is optimistic. The top's figures are from an earlier run and will be replaced by the final top.
+Sign-off feeds each net at every supply pin on the level's top supply layer (M6 in the partition, M9 at the top). The bump pattern is not modelled, so the top's drop is optimistic.
 
 Resets
 ------
@@ -413,7 +442,68 @@ The limits are 8% of the cell area in the partition and 10% at the top. We ran `
      - 2.22%
      - 100.0%
 
-The top's table follows the final top run. The first routed top (commit 9373f7e) had 7,215 hold buffers, 10.30% of its cell area, over its limit.
+The top's table, from ``make check-hold-buffers`` on the top's third pass (database of ECO run 2; ECO run 3 adds a delay cell or a few on input budgets), with the partitions' pins seen from the top as a class of their own:
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - area (um2)
+     - of cell area
+     - of hold area
+   * - scan links
+     - 351
+     - 35.8
+     - 0.54%
+     - 22.5%
+   * - macro outputs
+     - 0
+     - 0.0
+     - 0.00%
+     - 0.0%
+   * - macro inputs
+     - 139
+     - 14.2
+     - 0.21%
+     - 8.9%
+   * - partition pins
+     - 342
+     - 34.9
+     - 0.52%
+     - 21.9%
+   * - top ports
+     - 148
+     - 15.0
+     - 0.23%
+     - 9.4%
+   * - resets
+     - 0
+     - 0.0
+     - 0.00%
+     - 0.0%
+   * - crossings
+     - 64
+     - 6.5
+     - 0.10%
+     - 4.1%
+   * - register to register
+     - 519
+     - 53.0
+     - 0.80%
+     - 33.2%
+   * - other
+     - 0
+     - 0.0
+     - 0.00%
+     - 0.0%
+   * - all
+     - 1,563
+     - 159.5
+     - 2.39%
+     - 100.0%
+
+The first routed top (commit 9373f7e) had 7,215 hold buffers, 10.30% of its cell area: 3,104 of them on the rx inputs, whose budgets then counted from the ideal edge.
 
 Estimates
 ---------
