@@ -160,3 +160,58 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 7,253
      - closure_second_pass.rst
+   * - top tree stage, run 10 (20 ps pin window)
+     - d16727c
+     - sunny_rib
+     - tree stage passed
+     - 8.0
+     - 0
+     - 19.6 (SS), 6.9 (FF)
+     -
+     -
+     -
+     - closure_top_trees.rst
+   * - top third pass, routed
+     - d16727c
+     - sunny_rib
+     - detailed route, flow extraction
+     - 13.6
+     - 0
+     - -9.7 (FF)
+     - 0
+     - 0
+     -
+     - top_third_pass.rst
+   * - top third pass, ECO run 1, sign-off in two parts
+     - d16727c
+     - sunny_rib
+     - SIGNOFF FAIL (macros, slack, electrical; the rest pending rows)
+     - 12.3
+     - 0
+     - -1.6 (FF)
+     - 0
+     - 0
+     - 6,661
+     - top_third_pass.rst
+   * - top third pass, ECO run 2, sign-off whole with --record
+     - b07f46c
+     - sunny_rib
+     - all but drc pass (drc still running when written)
+     - 12.3
+     - 0
+     - 1.9 (FF)
+     - 0
+     -
+     - 6,662
+     - top_third_pass.rst
+   * - clean-checkout make signoff, stopped after the top's routing
+     - d16727c
+     - both
+     - databases equal to the above byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_third_pass.rst
