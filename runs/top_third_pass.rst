@@ -99,14 +99,18 @@ Sign-off on the database of ECO run 1
 Sign-off on the database of ECO run 2
 -------------------------------------
 
-``signoff run signoff/sunny_rib.toml --record`` whole, started before ECO run 3. Every check but drc had ended when this was written:
+``signoff run signoff/sunny_rib.toml --record`` whole (96 minutes, drc 86 of them, beside ECO run 3):
 
 ::
 
    PASS  lock size structure design equiv bench coverage crossings gatesim grid placement
-         lvs macros rtl power electrical parasitics slack corners ir
+         lvs macros rtl power electrical parasitics slack corners ir clocks constrained
+         exceptions sdc routing mutants goals levels
+   FAIL  drc          only the pending row M4.W.3, read at the run's start and removed since:
+                      the deck found no M4.W.3 marker
+   SIGNOFF FAIL sunny_rib: 28 passed; failed: drc
 
-with setup 12.3 ps at SS (``llr_out_tready`` into ``u_llr_scaler.llr_out_tvalid_reg``), hold 1.9 ps at FF, IR drop 1.93% on VDD and 1.78% on VSS, power 275.7 mW at TT on the workload, and core_clk port skew 25.4 ps at SS against 47.05 ps.
+with setup 14.1 ps at SS, hold 1.95 ps at FF, IR drop 1.93% on VDD and 1.78% on VSS, power 275.7 mW at TT on the workload, 329,474 um of wire and 6,661.7 um2 of cells (recorded in runs/signoff.csv), and core_clk port skew 25.4 ps at SS against 47.05 ps.
 
 Own checks on the database of ECO run 2
 ---------------------------------------
