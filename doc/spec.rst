@@ -698,7 +698,7 @@ Trees
 
 core_clk enters on the north edge of the top. The top's tree drives its own registers and the factor-store macros. A separate path of SLVT buffers drives the four partition ``core_clk`` pins, with one buffer at the port, a hub midway between the pins and a branch buffer midway between each pair, so every pin sees the same buffers and wire. Each ``rx_clkP`` gets one SLVT buffer by its port. Each partition builds its own trees below its pins, and the top reads the shortest and longest insertion behind each pin from the partition's timing views. The midpoint of the two stands in for the partition's mean.
 
-The partition aims its trees at 415 ps (core_clk) and 400 ps (rx_clk) at SS with placement parasitics. That is the flat mean less the top's planned path to the pin (about 110 ps and 30 ps), plus the 10 to 25 ps by which the estimate came out above the extracted tree. The top then delays its path to the partition pins until the partitions' flops reach 500 ps, or its own registers if they are later, and delays its register tree until its registers meet the partitions' flops. Each mean is brought to its target by a chain of BUFx4 delay buffers at the root of its tree.
+The partition aims its trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The two differ by the flat means' difference (500 and 420 ps), so that in shift mode, where the top reaches both pins of a partition together, the rx flops still land on the senders' 420 ps in func mode. The top then delays its path to the partition pins until the partitions' flops reach 500 ps, or its own registers if they are later, delays its register tree until its registers meet the partitions' flops (34 ps above them with placement parasitics, by which the extracted register tree came out faster), delays the cfg_clk root until its registers meet the top's core_clk registers, and delays each rx_clkP path until its pin stands 8 ps after its partition's core_clk pin at SS. Each mean is brought to its target by a chain of delay buffers at the root of its tree, BUFx4 on core_clk and cfg_clk and BUFx2 on rx_clk. The two pins of a partition must stand within 20 ps at SS and FF: the core_clk path is mostly wire and the rx path delay cells, so their gap moves by about 22 ps from SS to FF, and the partition's crossings hold with at least 30.9 ps at FF (runs/closure_top_trees.rst).
 
 - The partition's trees use LVT BUFx4, BUFx8 and BUFx12, with a BUFx12 root and leaf clusters of at most 30 um, because a 16-sink cluster stretched 80 um along a macro channel broke the 60 ps slew limit at TT. Every clock buffer at the top is SLVT, with BUFx12f on the partition path and BUFx4f on each rx_clk. SLVT takes about 40 ps off the partition path and keeps the levels together at FF, because an LVT tree speeds up more from SS to FF than those paths, whose delay is largely wire.
 - Every clock gate is ``ICGx1_ASAP7_75t_R`` through ``rib_clock_gate``, with SE on ``scan_en``. There are 51 in the partition and 69 at the top (synthesis of commit 6bd0c51). The tree builder balances gated branches against free ones only to about 80 ps, so early branches are delayed towards the 95th percentile of their clock's register arrivals, first whole gated branches ahead of their gate and then single leaf buffers. The steps are one BUFx4, 24 ps in the partition and 20 ps at the top.
@@ -714,49 +714,41 @@ The partition aims its trees at 415 ps (core_clk) and 400 ps (rx_clk) at SS with
      - result
      - run
    * - partition core_clk mean, extracted
-     - 415 ps estimated
-     - 382.8 ps (227.2 ps at FF)
-     - commit fce5439
-   * - partition rx_clk mean, extracted
      - 400 ps estimated
-     - 386.7 ps (226.1 ps at FF)
-     - commit fce5439
+     - 387.6 ps (229.6 ps at FF)
+     - partition fourth pass, sign-off ``clocks``
+   * - partition rx_clk mean, extracted
+     - 310 ps estimated
+     - 291.2 ps (170.9 ps at FF)
+     - partition fourth pass, sign-off ``clocks``
    * - partition pins from the top's ports, tree stage
-     -
-     - core_clk 172.5 to 173.5 ps, rx_clk 40.6 ps
-     - runs/top_first_pass.rst
-   * - core_clk flat, tree stage
-     - mean 500 ps, most 595 ps
-     - mean 518.8 ps, 450.7 to 587.9 ps, top registers 516.9 ps
-     - runs/top_first_pass.rst
+     - core_clk and rx_clk within 20 ps at SS and FF
+     - core_clk 146 ps; rx_clk 5.5 to 6.6 ps later at SS, 15.2 to 16.2 ps earlier at FF
+     - runs/closure_top_trees.rst
    * - core_clk flat, routed
      - mean 500 ps, most 595 ps, skew 100 ps
-     - partitions' flops 509.7 to 527.4 ps, top registers 482.4 ps, most 583.4 ps, skew 142.1 ps (missed)
-     - ``scripts/clock_tree.tcl``, commit 9373f7e
+     - partitions' flops 521.3 to 530.2 ps, top registers 540.4 ps, most 567.8 ps, skew 74.8 ps
+     - ``scripts/clock_tree.tcl``, runs/top_third_pass.rst
    * - rx_clk0-3 flat, routed
      - mean 420 ps, most 595 ps, skew 80 ps
-     - mean 421.5 to 421.9 ps, most 437.9 ps, skew 18.3 ps
-     - ``scripts/clock_tree.tcl``, commit 9373f7e
+     - mean 438.7 to 439.7 ps, most 450.8 ps, skew 20.4 ps
+     - ``scripts/clock_tree.tcl``, runs/top_third_pass.rst
    * - cfg_clk, top registers, routed
-     -
-     - mean 143.7 ps
-     - commit 9373f7e
+     - at the top's core_clk registers
+     - mean 556.4 ps against 540.4 ps
+     - ``scripts/clock_tree.tcl``, runs/top_third_pass.rst
    * - port registers from their mean
      - 35 ps (47 ps at sign-off)
-     - partition 38.1 ps at sign-off and 37.7 ps from the flat mean (missed), top 8.9 ps at the tree stage
-     - runs/partition_second_pass.rst, runs/top_first_pass.rst
-   * - macro clock pins, tree stage, estimate
-     - 20 ps and 25 ps ahead of their input registers
-     - delay line 390.4 to 483.6 ps against a goal of 448.5 ps, factor store 334.1 and 355.1 ps against input registers at 358.7 ps
-     - commits fce5439 and 9373f7e
+     - partitions 19.4 ps, top 25.4 ps (19.2 and 15.0 ps at FF); sign-off 19.4 ps and 25.4 ps
+     - runs/top_third_pass.rst
    * - clock slew at TT
      - 60 ps
-     - partition 113.1 ps on 11 pins (missed), top met
-     - runs/partition_second_pass.rst, runs/top_first_pass.rst
+     - partition 46.8 ps, top 47.1 ps
+     - sign-off ``clocks`` at both levels
    * - hold buffers, share of cell area
      - 8% and 10%
-     - partition 7.85%, top 10.30% (missed)
-     - runs/partition_second_pass.rst, runs/top_first_pass.rst
+     - partition 2.22%, top 2.39%
+     - ``scripts/hold_buffers.tcl``, runs/top_third_pass.rst
 
 Changes in progress
 ~~~~~~~~~~~~~~~~~~~
