@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 
 The last two columns name the run that covers each finding and its state. A bench case is a run of ``sunny_rib_tb`` (``+case=NAME``, inputs in tests/cases), and every one named here passes in sign-off's ``bench`` check at both levels (runs/bench_mutants.rst). A figure that a run prints is judged against its goal by sign-off's ``goals`` check. The own scripts are the ``check-own`` targets in scripts/checks.mk. A row whose run still misses is open, and the miss is listed in signoff/pending.
 
-For R15 to R18 the runs of the final databases are in runs/top_third_pass.rst. Sign-off's ``ir`` check (R15) passes at both levels: 0.30% in the partition and 1.93% on VDD and 1.78% on VSS at the top, against 0.75% and 2.25%, after the top's M8 straps were doubled. The hold-buffer report (R16) puts 2.22% of the partition's and 2.39% of the top's cell area in hold buffers, and flat timing meets hold at SS and TT in both modes and at FF in shift mode; at FF in func mode it missed by 4.7 ps on one input budget (``eq_ready``) on the database of the top's ECO run 2, which ECO run 3 addresses (see runs/top_third_pass.rst for its result). Sign-off's ``clocks`` check (R17) holds the top's core_clk port registers within 25.4 ps of the mean against 47.05, and the insertion and skew script finds every level's port registers within 25.4 ps (SS) and 19.2 ps (FF) of their mean against the plan's 35. The first synthesis (R18, runs/synth_num_lengths.rst) put the top at 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler; the planned sizes are corrected unit by unit in the specification (Size), which closes R18.
+For R15 to R18 the runs of the final databases are in runs/top_third_pass.rst. Sign-off's ``ir`` check (R15) passes at both levels: 0.30% in the partition and 1.93% on VDD and 1.78% on VSS at the top, against 0.75% and 2.25%, after the top's M8 straps were doubled. The hold-buffer report (R16) puts 2.22% of the partition's and 2.39% of the top's cell area in hold buffers, and flat timing meets hold at SS and TT in both modes and at FF in shift mode; at FF in func mode it missed by 4.7 ps on one input budget (``eq_ready``) on the database of the top's ECO run 2, and passes with 1.9 ps on the final database of ECO run 3. Sign-off's ``clocks`` check (R17) holds the top's core_clk port registers within 25.4 ps of the mean against 47.05, and the insertion and skew script finds every level's port registers within 25.4 ps (SS) and 19.2 ps (FF) of their mean against the plan's 35. The first synthesis (R18, runs/synth_num_lengths.rst) put the top at 42,645 cells against the planned 17,000, mostly in the dividers and the LLR scaler; the planned sizes are corrected unit by unit in the specification (Size), which closes R18.
 
 Function
 --------
@@ -179,7 +179,7 @@ Budgets
      - serious
      - Neighbour trees scale with the corner as ours do, and our means are centred on 500 ps (core) and 420 ps (rx).
      - the flat timing script at FF (``check-flat-timing``), the hold-buffer report by path class (``check-hold-buffers``), top third pass (runs/top_third_pass.rst)
-     - open: hold buffers pass; flat FF func hold missed by 4.7 ps on ECO run 2, listed
+     - passes: hold buffers 2.22% and 2.39%; flat timing meets hold at SS, TT and FF in both modes on the top's final database (ECO run 3)
    * - R17
      - A port register at 595 ps is 55 ps from a 540 ps mean, beyond the 47 ps that sign-off allows.
      - serious

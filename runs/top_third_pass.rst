@@ -149,6 +149,29 @@ Own checks on the database of ECO run 2
 
 The flat FF miss is an input budget. Its reference is the register nearest the clock's mean: through the views that is a top register (348.7 ps mean at FF), flat it is a partition flop (``u_blanker2/u_detector.g_antenna[0].chain_average[224]`` at 313.3 ps), because the partitions' trees shrink more from SS to FF than the top's. The same path holds with 6.5 ps through the views. ECO run 3 gives such endpoints a margin.
 
+Database of ECO run 3 (commit c92cf74), the final top
+------------------------------------------------------
+
+ECO run 3 gave 9 register inputs that an input port reaches with less than 15 ps of hold a delay cell each. It cost setup on one of them: ``eq_ready`` into ``u_factor_unit.u_store.spare_tag[3]`` at 7.1 ps at SS by the flow's extraction (the delay cell takes 29 ps there). The own checks on this database, with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, SS func / shift
+     - setup 18.9 / 4,570.4 ps, hold 10.4 / 10.4 ps: pass
+   * - flat timing, TT func / shift
+     - setup 131.4 / 4,730.6 ps, hold 8.5 / 8.5 ps: pass
+   * - flat timing, FF func / shift
+     - setup 189.6 / 4,809.3 ps, hold 1.9 / 1.9 ps: pass
+   * - hold buffers, SLVT share
+     - top 2.39% and 22.63%: pass
+   * - scan shift through all 19 chains, four-state reset
+     - pass
+
+Sign-off (``signoff run signoff/sunny_rib.toml --record``, started at 20:37 UTC on this database) had passed every check but drc when this was written: 21 checks, slack (36 of 36), electrical, IR, LVS and gatesim among them. Its verdict is in the table of runs once drc has ended.
+
 What was not run
 ----------------
 
