@@ -196,7 +196,7 @@ Each run that decided something has a record in this folder. The table gives the
    * - top third pass, ECO run 2, sign-off whole with --record
      - b07f46c
      - sunny_rib
-     - all but drc pass (drc still running when written)
+     - 28 pass; drc failed only on a pending row removed since
      - 12.3
      - 0
      - 1.9 (FF)
@@ -214,4 +214,15 @@ Each run that decided something has a record in this folder. The table gives the
      -
      -
      -
+     - top_third_pass.rst
+   * - top third pass, ECO run 3, sign-off whole with --record
+     - 67ad7bc (database of c92cf74)
+     - sunny_rib
+     - SIGNOFF PASS
+     - 7.9
+     - 0
+     - 1.95 (FF)
+     - 0
+     - 0
+     - 6,662
      - top_third_pass.rst

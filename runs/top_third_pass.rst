@@ -170,7 +170,13 @@ ECO run 3 gave 9 register inputs that an input port reaches with less than 15 ps
    * - scan shift through all 19 chains, four-state reset
      - pass
 
-Sign-off (``signoff run signoff/sunny_rib.toml --record``, started at 20:37 UTC on this database) had passed every check but drc when this was written: 21 checks, slack (36 of 36), electrical, IR, LVS and gatesim among them. Its verdict is in the table of runs once drc has ended.
+``signoff run signoff/sunny_rib.toml --record`` whole on this database, at commit 67ad7bc (73 minutes, -j 6):
+
+::
+
+   SIGNOFF PASS sunny_rib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup 7.9 ps at SS (``eq_ready`` into ``u_factor_unit.u_store.spare_tag[3]``), hold 1.95 ps at FF, IR drop 1.93% on VDD and 1.78% on VSS, no drc marker outside the 17 rules that stock blocks break too, 6,662.2 um2 of cells, 329,480 um of wire and 275.7 mW at TT on the workload (recorded in runs/signoff.csv).
 
 What was not run
 ----------------
