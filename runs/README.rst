@@ -216,7 +216,7 @@ Each run that decided something has a record in this folder. The table gives the
      -
      - top_third_pass.rst
    * - top third pass, ECO run 3, sign-off whole with --record
-     - 67ad7bc (database of c92cf74)
+     - 5f5892d (database of c92cf74)
      - sunny_rib
      - SIGNOFF PASS
      - 7.9

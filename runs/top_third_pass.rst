@@ -170,13 +170,13 @@ ECO run 3 gave 9 register inputs that an input port reaches with less than 15 ps
    * - scan shift through all 19 chains, four-state reset
      - pass
 
-``signoff run signoff/sunny_rib.toml --record`` whole on this database, at commit 67ad7bc (73 minutes, -j 6):
+``signoff run signoff/sunny_rib.toml --record`` whole on this database, started at commit 5f5892d (73 minutes, -j 6); signoff/pending then held only the own flat-timing row, which the run does not read:
 
 ::
 
    SIGNOFF PASS sunny_rib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with setup 7.9 ps at SS (``eq_ready`` into ``u_factor_unit.u_store.spare_tag[3]``), hold 1.95 ps at FF, IR drop 1.93% on VDD and 1.78% on VSS, no drc marker outside the 17 rules that stock blocks break too, 6,662.2 um2 of cells, 329,480 um of wire and 275.7 mW at TT on the workload (recorded in runs/signoff.csv).
+with setup 7.9 ps at SS (``eq_ready`` into ``u_factor_unit.u_store.spare_tag[3]``), hold 1.95 ps at FF, IR drop 1.93% on VDD and 1.78% on VSS, no drc marker in the 310 of the die's 1,550 windows that the deck ran on outside the 17 rules that stock blocks break too (188,255 markers there, not judged), 6,662.2 um2 of cells, 329,480 um of wire and 275.7 mW at TT on the workload (recorded in runs/signoff.csv).
 
 What was not run
 ----------------
