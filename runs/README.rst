@@ -226,3 +226,14 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 6,662
      - top_third_pass.rst
+   * - partition fourth pass, whole sign-off again on the same databases
+     - 8fc8efd
+     - rib_blanker
+     - SIGNOFF PASS
+     - 8.6
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 7,253
+     - closure_second_pass.rst
