@@ -237,3 +237,14 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 7,253
      - closure_second_pass.rst
+   * - top final database, sign-off with --release
+     - 956fcb5 (database of c92cf74)
+     - sunny_rib
+     - SIGNOFF PASS (30 checks)
+     - 7.9
+     - 0
+     - 1.95 (FF)
+     - 0
+     - 0
+     - 6,662
+     - top_third_pass.rst
