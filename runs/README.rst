@@ -238,7 +238,7 @@ Each run that decided something has a record in this folder. The table gives the
      - 7,253
      - closure_second_pass.rst
    * - top final database, sign-off with --release
-     - 956fcb5 (database of c92cf74)
+     - 8fc8efd (database of c92cf74)
      - sunny_rib
      - SIGNOFF PASS (30 checks)
      - 7.9
