@@ -131,13 +131,18 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, then the sign-off command at each level and the own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff
-signoff: rib_blanker-views sunny_rib-final
+# part runs even when an earlier one fails, and the target fails if any did. Under
+# make -j 2 the partition's sign-off runs while the top is built.
+.PHONY: signoff signoff-rib_blanker signoff-sunny_rib
+signoff-rib_blanker: rib_blanker-views
 	@mkdir -p build/signoff
-	@rm -f build/signoff/status
-	for level in rib_blanker sunny_rib; do \
-	  timeout 3h signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; echo $$? >> build/signoff/status; \
-	done
-	$(MAKE) -k check-own; echo $$? >> build/signoff/status
-	@! grep -qv '^0$$' build/signoff/status
+	timeout 3h signoff run signoff/rib_blanker.toml -j 4 --out build/signoff/rib_blanker; echo $$? > build/signoff/status.rib_blanker
+
+signoff-sunny_rib: sunny_rib-final
+	@mkdir -p build/signoff
+	timeout 3h signoff run signoff/sunny_rib.toml -j 4 --out build/signoff/sunny_rib; echo $$? > build/signoff/status.sunny_rib
+
+signoff: signoff-rib_blanker signoff-sunny_rib
+	$(MAKE) -k check-own; echo $$? > build/signoff/status.own
+	@cat build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
+	@! grep -qv '^0$$' build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
