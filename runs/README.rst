@@ -248,3 +248,25 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 6,662
      - top_third_pass.rst
+   * - release 1.0, ``make -j 3 signoff`` from a clean checkout, and ``--release``
+     - 621ad0e (tag v1.0)
+     - rib_blanker
+     - SIGNOFF PASS (28 checks; 29 with --release)
+     - 8.6
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 7,253
+     - release_1_0.rst
+   * - release 1.0, ``make -j 3 signoff`` from a clean checkout, and ``--release``
+     - 621ad0e (tag v1.0)
+     - sunny_rib
+     - SIGNOFF PASS (30 checks; 30 with --release)
+     - 7.9
+     - 0
+     - 1.95 (FF)
+     - 0
+     - 0
+     - 6,662
+     - release_1_0.rst

@@ -1,7 +1,7 @@
 Hand-off views and their read-back
 ==================================
 
-``make handoff`` gathers the views of both levels from the final databases into build/handoff and reads them back (``flow/handoff.mk``). It ran on the partition's fourth pass and the top's third pass, first on the database of ECO run 2 (commit b07f46c) and again on the final database of ECO run 3 (commit c92cf74, runs/top_third_pass.rst); both ended with ``RESULT view_check.compare PASS``. The excerpt below is from the final database; only the top's own rows differ from the first run. No generated view is committed; ``build/handoff/files.txt`` lists each file with its SHA-256.
+``make handoff`` gathers the views of both levels from the final databases into build/handoff and reads them back (``flow/handoff.mk``). It ran on the partition's fourth pass and the top's third pass, first on the database of ECO run 2 (commit b07f46c) and again on the final database of ECO run 3 (commit c92cf74, runs/top_third_pass.rst); both ended with ``RESULT view_check.compare PASS``. The excerpt below is from the final database; only the top's own rows differ from the first run. No generated view is committed; ``build/handoff/files.txt`` lists each file with its SHA-256. For release 1.0, ``make handoff`` ran again in the clean checkout of commit 621ad0e after its ``make signoff`` (runs/release_1_0.rst), on the rebuilt databases and sign-off's extraction of each level: every part ended at exit 0 with ``RESULT view_check.compare PASS``, 25 files, and its views-against-flat table equal to the excerpt below, row for row, but for the top's FF setup row: the excerpt had kept its flat figure from an earlier run (190.0 ps), and now gives this run's 189.6 ps, which is also the final database's figure in runs/top_third_pass.rst.
 
 What it holds, per level: the GDS (the top with the partitions merged), the LEF (the partition's routed abstract and the top's, both by ``write_abstract_lef`` from the final database), the partition's Liberty at SS, TT and FF (each written in a session that loaded that corner alone), the netlist, SPEF at each corner, the SDC of each mode with the helper that they source, the pin order, and the hold-buffer report by path class. The kit has one extraction corner, so the three SPEF files of a level are the same file.
 
@@ -26,7 +26,7 @@ The top timed on the partition's Liberty against the top timed flat with the par
    SS     rx_clk0   partition hold    39.3    14.6   24.7  u_blanker0/rx_data[122] / u_blanker0/u_fifo.u_high.u_macro/wdata_in[58]
    FF     core_clk  partition setup  465.1   423.1   42.0  u_blanker0/ctl_settle[14] / u_blanker0/u_ctl.settle[14]_reg/D
    FF     core_clk  partition hold    53.1    40.3   12.8  u_blanker3/ctl_shift[0] / u_blanker3/u_ctl.shift[0]_reg/D
-   FF     core_clk  top       setup  203.2   190.0   13.2  u_llr_scaler.u_out_main_gate.u_icg/ENA / fft3_data[13]
+   FF     core_clk  top       setup  203.2   189.6   13.6  u_llr_scaler.u_out_main_gate.u_icg/ENA / fft3_data[13]
    FF     core_clk  top       hold     1.9     1.9    0.0  u_llr_scaler.entry_factor[326]_reg/D
    FF     rx_clk0   partition hold    20.5     7.8   12.7  u_blanker0/rx_data[122] / u_blanker0/u_fifo.u_high.u_macro/wdata_in[58]
 
