@@ -54,9 +54,9 @@ Every figure that runs/signoff.csv records (19 a level) came out equal in all fo
    * - setup slack, SS (sign-off)
      - 8.6 ps
      - 7.9 ps
-   * - hold slack, FF (sign-off)
-     - 1.4 ps
-     - 1.95 ps
+   * - worst hold slack (sign-off)
+     - 1.4 ps (SS, func; 3.1 ps at FF)
+     - 1.95 ps (FF)
    * - cell area
      - 7,253.2 um2
      - 6,662.2 um2
