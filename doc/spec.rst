@@ -41,7 +41,7 @@ For a sample ``(I, Q)`` the power is ``p = I*I + Q*Q``, an unsigned 32-bit value
 Each antenna keeps ``L`` averages ``A[k]`` (``L`` = ``NUM_LENGTHS``, 1 to 3), a floor ``F``, all unsigned 32-bit and 0 after a core reset. For each sample that is not a fill sample, in order:
 
 #. ``A'[k] = A[k] + ((p - A[k]) >>> s[k])`` for every k, where the difference is signed 33-bit and ``>>>`` is an arithmetic shift (a floor). ``s[k]`` is ``SMOOTH`` field k.
-#. ``active = not settling and (16 * A'[k] > t[k] * F for some k)``, with ``t[k]`` the ``THRESH`` field k and ``F`` the floor before this sample.
+#. ``active = not settling and (64 * A'[k] > (16 + m[k]) * 2^e[k] * F for some k)``, where ``e[k]`` is bits [7:4] and ``m[k]`` bits [3:0] of ``THRESH`` field k, and ``F`` is the floor before this sample.
 #. The floor follows the longest average ``A'[L-1]``:
 
    - while settling, ``F' = A'[L-1]``;
@@ -51,6 +51,44 @@ Each antenna keeps ``L`` averages ``A[k]`` (``L`` = ``NUM_LENGTHS``, 1 to 3), a 
 A fill sample leaves ``A``, ``F`` and the settling count unchanged and is never active.
 
 *Settling* holds for the first ``FLOOR.settle`` instants after a restart. A restart is a core reset, or the instant of the first marker after a receive link reset. A restart clears the averages, the floor and the settling count of every antenna of the partition to 0, and empties the blanking and fill queues, so a partition behaves after a link reset exactly as after a core reset.
+
+Detection threshold
+~~~~~~~~~~~~~~~~~~~
+
+Both sides of the compare are integers, ``64 * A'`` below 2^38 and the right side below 2^52. Neither is truncated, saturated or rounded, for any code and any 32-bit floor. The compare places the threshold at ``(16 + m) * 2^(e - 2) / 16`` times the floor, from 0.25 (code 0x00) to 15,872 (0xFF) in steps of at most 1/16 of the threshold, and the reset value 0x40 is 4 times. The interface note lists the codes.
+
+Release 1.0 read the field ``T`` as a multiple of 1/16 of the floor and compared ``16 * A' > T * F``. Only the 1.0 values 4 to 31, the even values to 62, the multiples of 4 to 124 and the multiples of 8 to 248 have a 1.1 code with the same threshold (76 codes), so a 1.0 register image does not keep its meaning.
+
+Dynamic range
+~~~~~~~~~~~~~
+
+The floor follows a continuous burst whether or not its samples are active, and an average never exceeds the largest power, 2^31. A setting of ``t`` times therefore detects nothing once the floor reaches ``2^31 / t``, however strong the pulse. With the noise of the test cases (100 per component, a power of about 2 x 100^2 = 20,000) the limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - code
+     - threshold
+     - floor that ends detection
+     - above the noise
+   * - reset value
+     - 0x40
+     - 4
+     - 2^29 = 536,870,912
+     - 44.3 dB
+   * - smallest code of at least 30 dB
+     - 0xC0
+     - 1,024 (30.1 dB)
+     - 2^21 = 2,097,152
+     - 20.2 dB
+   * - largest
+     - 0xFF
+     - 15,872 (42.0 dB)
+     - about 135,300
+     - 8.3 dB
+
+A burst below the level in the last column still lets a full-scale pulse through, and a weaker pulse needs a lower floor. The cases' radar pulses (amplitude 20,000, a power of 4 x 10^8) are detected at 4 times on a floor up to about 10^8, 37.0 dB above the noise. A continuous burst that rises from a settled floor is not flagged when the threshold lies above the burst's level over that floor, for example 0xC0 for a burst 28 dB over the noise. The floor then follows the burst, and a pulse on it is detected only while the threshold times the floor is below 2^31, so with 0xC0 only in the burst's first instants.
 
 Mask
 ~~~~
@@ -124,7 +162,7 @@ The pipeline runs south to north.
    * - ``rib_power``
      - Two squarers, pipelined.
    * - ``rib_detector``
-     - Averages, floor, settling and detection. Per-antenna state sits in eight-deep register chains that advance with each valid pair, so the pair index selects nothing.
+     - Averages, floor, settling and detection. Per-antenna state sits in eight-deep register chains that advance with each valid pair, so the pair index selects nothing. The threshold compare takes three stages, counted from the pair input: stage 5 forms ``F * m``, stage 6 the 37-bit ``P = 16 * F + F * m``, and stage 7 compares ``{64 * A' >> e, s}`` with ``{P, 0}``, where ``s`` is set when any bit is shifted out. Shifting the average instead of the product keeps the product at 37 bits, and ``s`` decides a tie, so the compare is exact.
    * - ``rib_mask``
      - Per-antenna two-entry interval queues, written with each pair's active flags and read for the pair that leaves the delay line. Fill runs are kept the same way, in a two-entry queue for each word position.
    * - ``rib_delay_line``
@@ -290,7 +328,7 @@ Every flop is a scan flop and every clock gate is an ``ICG`` cell whose SE pin t
 Size
 ----
 
-The plan sized the partition at about 25,000 cells and the top at about 17,000. With ``NUM_LENGTHS`` at 1 the synthesis gives 45,728 cells for the partition (sign-off of commit fce5439) and 42,645 for the top (the flow's synthesis report of commit 9373f7e), which finding R18 of the design review left open. The function stays as specified, and the sizes below replace the plan's. The floorplan, the grid and the clock trees are built for them.
+The plan sized the partition at about 25,000 cells and the top at about 17,000. With ``NUM_LENGTHS`` at 1 the synthesis gives 45,728 cells for the partition (sign-off of commit fce5439) and 42,645 for the top (the flow's synthesis report of commit 9373f7e), which finding R18 of the design review raised. The function stays as specified, and the sizes below replace the plan's. The floorplan, the grid and the clock trees are built for them.
 
 The plan gave its two totals only. We derived its split by unit from the state that this note names for each unit, and shared each total out in proportion to those bits. That comes to 5.2 cells a bit in the partition and 5.6 at the top, close to the 4 cells a bit at which finding R18 sized a collector of records. The bit counts are in the second column.
 
@@ -334,7 +372,7 @@ Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, 
      - 11,322
      - 2,777
      - 1,652.2
-     - The state chains hold the 1,280 bits as planned, but each pair's state also travels through six pipeline stages (about 1,500 more flops). The 33-bit arithmetic shift and the product of floor and threshold are split over stages for the 941 ps clock.
+     - The state chains hold the 1,280 bits as planned, but each pair's state also travels through six pipeline stages (about 1,500 more flops). The 33-bit arithmetic shift and the threshold product are split over stages for the 941 ps clock. The figures are of the 1.0 RTL. The 1.1 threshold drops the second 36-bit partial product of each antenna and three bits of the sum, 78 flops of the RTL, and its synthesis is not in this table.
    * - ``rib_mask``
      - 20 x 2 x 2 x 10 = 800
      - 4,124
@@ -576,7 +614,12 @@ The two factor-store macros (16.72 x 84 um) stand against the north edge, 43.2 u
 Pins
 ~~~~
 
-The routed levels place their pins by pattern and region in the floorplan scripts. In the partition the rx pins spread along the south edge between the register files (``rx_clk`` at x = 24.92 um) and all other pins along the north edge (``core_clk`` at x = 99.61 um). At the top each rx pin sits straight under the partition pin that it feeds. On the north edge the ``llr_`` pins take x = 8.64 to 200 um, ``eq_`` 200 to 290 um, ``core_clk``, ``core_rst_n`` and ``scan_`` 200 to 300 um and ``cfg_`` 300 to 481.68 um, and each ``fftP_`` bus lies over partition P. ``core_clk`` stands at x = 299.87 um and ``cfg_clk`` at 301.60 um. The pin order is being changed (see `Changes in progress`_).
+Every pin sits on M5 at the point that ``constraints/<level>.pins.csv`` lists for it. ``scripts/pin_order.py`` writes both files from the RTL port lists, and the floorplan stops on a port that the list leaves out, a listed port that does not exist or a port listed twice. The floorplan check holds the placed pins to the list within 1 nm (runs/pin_order.rst).
+
+- Partition, north edge, from west to east, 0.288 um apart: ``scan_``, the ``ctl_`` bus, ``core_rst_n``, ``core_clk`` at x = 55.07 um (the middle of the edge), ``fft_data`` and the ``stat_`` port.
+- Partition, south edge, 0.576 um apart between the register files (x = 17.05 to 92.51 um): ``rx_data[127:64]`` for the west register file, ``rx_marker``, ``rx_valid``, ``rx_clk`` at x = 55.07 um, ``rx_rst_n`` and ``rx_data[63:0]`` for the east one.
+- Top, north edge, from west to east, 0.192 um apart within a group: ``fft0_data``, ``llr_in_`` and ``llr_out_`` (x = 108.68 to 160.72 um), ``fft1_data``, ``eq_`` (218.27 to 244.76 um), ``core_rst_n``, ``core_clk`` at x = 245.15 um (the middle of the edge, where the register tree and the partition path start), ``scan_``, ``fft2_data``, the ``cfg_`` port with ``cfg_clk`` at x = 377.58 um, and ``fft3_data``. Each ``fftP_data`` bus lies over partition P's ``fft_data`` pins.
+- Top, south edge: each rx port straight under the partition pin that it feeds, so ``rx_clkP`` stands under the middle of partition P.
 
 Power
 -----
@@ -632,10 +675,10 @@ Each partition has M1 and M2 rails, M5 and M6 straps that also run over the macr
      - 10.8
    * - M8
      - top
-     - straps
+     - straps, twice as dense as M9's
      - 1.6
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - top
      - straps and the top's supply pins, V8 cuts at 0.114 um pitch
@@ -658,19 +701,19 @@ The SoC's bumps for each rail sit on a 50 um pitch, and each bump is to feed sev
      - power at TT
      - run
    * - partition
-     - 0.30%
-     - 0.28%
+     - 0.33%
+     - 0.29%
      - 0.75%
-     - 63.6 mW
-     - commit fce5439, runs/partition_second_pass.rst
+     - 63.5 mW
+     - release 1.0 sign-off, runs/release_1_0.rst
    * - top with partitions
-     - 2.52% (17.7 mV inside ``u_blanker0`` at 63.72, 103.50 um)
-     - 2.33%
+     - 1.93% (13.5 mV inside ``u_blanker0`` at 63.72, 103.50 um)
+     - 1.78%
      - 2.25%
-     - 274.8 mW
-     - commit 9373f7e, runs/top_first_pass.rst
+     - 275.7 mW
+     - release 1.0 sign-off, runs/release_1_0.rst
 
-All of these are estimates. The partition leaves 0.45% of its share unused, while the top misses by 0.27% where its M7 straps feed partition 0's M6 pins, so the feed into the partitions needs more straps or vias.
+All of these are estimates. The partition leaves 0.42% of its share unused and the top 0.32%. The top's worst node is still where its M7 straps feed partition 0's M6 pins. M8 carries no signal, so its straps stand at half the M9 pitch, which halves the M7 runs between M8 crossings (runs/closure_grid_drc_slew.rst). The top's first pass, with M8 at the M9 pitch, read 2.52%.
 
 Clocking
 --------
@@ -749,44 +792,3 @@ The partition aims its trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with
      - 8% and 10%
      - partition 2.22%, top 2.39%
      - ``scripts/hold_buffers.tcl``, runs/top_third_pass.rst
-
-Changes in progress
-~~~~~~~~~~~~~~~~~~~
-
-The pin order and the top's clock trees are being changed. This table holds the plan until the next routed run replaces the figures above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 35 45
-
-   * - item
-     - as built
-     - planned
-   * - pin placement
-     - by pattern and region in ``flow/floorplan_*.tcl``
-     - each pin at the point that ``constraints/<level>.pins.csv`` lists, written by ``scripts/pin_order.py``. The floorplan stops on a port that the list leaves out or a listed port that does not exist.
-   * - top ``core_clk`` port
-     - x = 299.87 um
-     - the middle of the north edge, x = 245.15 um
-   * - top ``cfg_clk`` port
-     - x = 301.60 um
-     - x = 377.58 um
-   * - partition ``core_clk`` pin
-     - x = 99.61 um, north edge
-     - x = 55.07 um, the middle of the north edge
-   * - partition ``rx_clk`` pin
-     - x = 24.92 um, south edge
-     - x = 55.07 um, the middle of the south edge
-   * - top rx_clk trees
-     - raised to a flat mean of 420 ps, pins at 40.6 ps
-     - each rx_clk pin delayed to the insertion of its partition's core_clk pin, so that the one shift clock reaches both pins of a partition together
-   * - top cfg_clk tree
-     - mean 143.7 ps
-     - root delayed until the cfg_clk registers meet the top's core_clk registers
-   * - top register tree
-     - brought to the partitions' flops at the tree stage
-     - aimed 34 ps above them there, the amount by which the first routed top's registers extracted below their estimate
-
-The shift-mode changes answer two misses of the first routed top. There each partition's rx_clk pin was reached 133 ps before its core_clk pin, which flat timing saw as 67.6 ps of hold at the FIFO synchronisers at FF, and the cfg_clk registers launched into core_clk registers about 340 ps early, which sign-off found as 335 ps of hold in shift mode.
-
-With the rx_clk pins at the core_clk pin insertion (about 173 ps in the first pass) and the partition's rx tree at 386.7 ps, the flat rx_clk mean comes to about 560 ps, against the 420 ps target above. Either the partition's rx tree is aimed about 130 ps lower, or the rx_clk target, the rx port budgets and the integration notes are restated from the next run. That choice is open.
