@@ -1,4 +1,5 @@
 import bisect
+from fractions import Fraction
 
 # DESIGN CONSTANTS
 NUM_LENGTHS = 1
@@ -53,6 +54,13 @@ WRITE_MASKS = {
 }
 
 DETECTOR_REGISTERS = (SMOOTH, THRESH, FLOOR, HANGOVER)
+
+# RELEASES
+# Release 1.0 reads a THRESH field as T/16 of the floor, release 1.1 as a code
+# {e, m} for (16 + m) x 2^(e - 2) / 16. The 1.0 case generator builds its model
+# without naming a release, so the default stays at 1.0 and 1.1 must be asked for.
+RELEASES = ("1.0", "1.1")
+RELEASE = "1.0"
 
 
 class TimingError(Exception):
@@ -114,16 +122,58 @@ def scale_beat(data, factor):
     return out
 
 
+# THRESHOLD CODES
+
+def checked_release(release):
+    if release is None:
+        release = RELEASE
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release!r}, expected one of {RELEASES}")
+    return release
+
+
+def compare_weights(code, release=None):
+    """Integers (a, f) such that a sample is active when a * A' > f * F."""
+    if not 0 <= code <= 0xFF:
+        raise ValueError(f"THRESH field {code!r} is not 8 bits")
+    if checked_release(release) == "1.0":
+        return 16, code
+    return 64, (16 + (code & 0xF)) << (code >> 4)
+
+
+def threshold(code, release=None):
+    """Exact threshold of a THRESH field, in times the floor."""
+    average_weight, floor_weight = compare_weights(code, release)
+    return Fraction(floor_weight, average_weight)
+
+
+def exact_code(field):
+    """The 1.1 code with the threshold of a 1.0 field, or None."""
+    target = threshold(field, "1.0")
+    for code in range(256):
+        if threshold(code, "1.1") == target:
+            return code
+    return None
+
+
+def nearest_code(field):
+    """The 1.1 code nearest a 1.0 field's threshold; a tie takes the higher one."""
+    target = threshold(field, "1.0")
+    return min(range(256), key=lambda code: (abs(threshold(code, "1.1") - target), -code))
+
+
 # DETECTOR SETTINGS
 
 class Settings:
-    __slots__ = ("shift", "threshold", "rise", "settle", "hangover")
+    __slots__ = ("release", "shift", "threshold", "weights", "rise", "settle", "hangover")
 
-    def __init__(self, regs):
+    def __init__(self, regs, release=None):
         smooth = regs[SMOOTH]
         thresh = regs[THRESH]
+        self.release = checked_release(release)
         self.shift = [(smooth >> (4 * k)) & 0xF for k in range(NUM_LENGTHS)]
         self.threshold = [(thresh >> (8 * k)) & 0xFF for k in range(NUM_LENGTHS)]
+        self.weights = [compare_weights(code, self.release) for code in self.threshold]
         self.rise = regs[FLOOR] & 0xF
         self.settle = (regs[FLOOR] >> 16) & 0xFFFF
         self.hangover = regs[HANGOVER] & 0x7F
@@ -208,7 +258,8 @@ class Detector:
         active = False
         if not settling:
             for k in range(NUM_LENGTHS):
-                if 16 * averages[k] > settings.threshold[k] * floor:
+                average_weight, floor_weight = settings.weights[k]
+                if average_weight * averages[k] > floor_weight * floor:
                     active = True
                     break
         longest = averages[NUM_LENGTHS - 1]
@@ -328,11 +379,12 @@ def merge_resets(resets):
 
 
 class Partition:
-    def __init__(self, index, link, resets, registers):
+    def __init__(self, index, link, resets, registers, release=None):
         self.index = index
         self.link = link
         self.resets = merge_resets(resets)
         self.registers = registers
+        self.release = checked_release(release)
         self.segments = []
         self.dropped_words = []
 
@@ -373,7 +425,7 @@ class Partition:
         regs = self.registers.values(time)
         key = tuple(regs[a] for a in DETECTOR_REGISTERS)
         if key not in cache:
-            cache[key] = Settings(regs)
+            cache[key] = Settings(regs, self.release)
         return cache[key]
 
     def run_segment(self, segment):
@@ -593,8 +645,9 @@ class Model:
 
     def __init__(self, links, core_resets=(), rx_resets=None, writes=(),
                  eq_ready_low=(), tready_random=(), random_ready=False,
-                 cfg_shift=0.0, core_period_fs=CORE_PERIOD_FS):
+                 cfg_shift=0.0, core_period_fs=CORE_PERIOD_FS, release=None):
         self.links = links
+        self.release = checked_release(release)
         self.core_resets = merge_resets(core_resets)
         self.rx_resets = rx_resets or [[] for _ in range(PARTITIONS)]
         self.writes = sorted(writes)
@@ -606,7 +659,7 @@ class Model:
         self.partitions = []
         for p in range(PARTITIONS):
             resets = list(self.rx_resets[p]) + list(self.core_resets)
-            self.partitions.append(Partition(p, links[p], resets, self.registers))
+            self.partitions.append(Partition(p, links[p], resets, self.registers, self.release))
         self.symbols = []
         self.counters = {MISSING: [], DROPPED: [], UNSCALED: []}
         self.prefix_points = []

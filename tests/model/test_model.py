@@ -1,6 +1,8 @@
 import os
+import random
 import sys
 import unittest
+from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 import rib_model as rm  # noqa: E402
@@ -186,6 +188,127 @@ class LinkResetNearMarker(unittest.TestCase):
         model = self.run_with_reset({0, 400, 1000}, 400 + 256 + 145)
         self.assertEqual([s.tag for s in model.stored()], [0])
         self.assertEqual(model.stored()[0].members[0].records[0][:2], (400 - 288, 0))
+
+
+# THRESHOLD COMPARE
+
+LARGEST = (1 << 32) - 1
+EXACT_FIELDS = (set(range(4, 32)) | set(range(32, 63, 2)) | set(range(64, 125, 4))
+                | set(range(128, 249, 8)))
+
+
+def exact_threshold(code):
+    """1.1 threshold in times the floor, from the register description."""
+    exponent, mantissa = code >> 4, code & 0xF
+    return Fraction(16 + mantissa, 16) * Fraction(2) ** (exponent - 2)
+
+
+def floor_samples():
+    floors = {0, 1, 2, 3, LARGEST - 1, LARGEST}
+    for bit in range(1, 32):
+        floors.update(((1 << bit) - 1, 1 << bit, (1 << bit) + 1))
+    rng = random.Random(2024)
+    floors.update(rng.randrange(1 << 32) for _ in range(48))
+    floors.update(rng.randrange(1 << rng.randrange(1, 33)) for _ in range(48))
+    return sorted(floors)
+
+
+def averages_around(limit):
+    """Averages just below, at and just above an exact limit, within 32 bits."""
+    whole = limit.numerator // limit.denominator
+    near = {0, LARGEST, whole - 1, whole, whole + 1, whole + 2}
+    return sorted(a for a in near if 0 <= a <= LARGEST)
+
+
+def settled_step(code, release, floor, average):
+    """Active flag of one sample whose new average is exactly average."""
+    regs = dict(rm.RESET_VALUES)
+    regs[rm.SMOOTH] = 0
+    regs[rm.THRESH] = code
+    regs[rm.FLOOR] = 0
+    settings = rm.Settings(regs, release)
+    antenna = rm.Detector()
+    antenna.floor = floor
+    active = antenna.step(average, settings)
+    if antenna.averages[0] != average:
+        raise AssertionError("shift 0 must give the power as the new average")
+    return active
+
+
+class Threshold(unittest.TestCase):
+    def test_codes(self):
+        self.assertEqual(rm.threshold(0x40, "1.1"), 4)
+        self.assertEqual(rm.threshold(0x00, "1.1"), Fraction(1, 4))
+        self.assertEqual(rm.threshold(0xFF, "1.1"), 15872)
+        self.assertEqual(rm.threshold(0xC0, "1.1"), 1024)
+        self.assertEqual(rm.threshold(0x40, "1.0"), 4)
+        for code in range(256):
+            self.assertEqual(rm.threshold(code, "1.1"), exact_threshold(code))
+
+    def test_every_code_against_exact_compare(self):
+        floors = floor_samples()
+        checked = 0
+        for code in range(256):
+            threshold = exact_threshold(code)
+            for floor in floors:
+                limit = threshold * floor
+                for average in averages_around(limit):
+                    expected = average > limit
+                    active = settled_step(code, "1.1", floor, average)
+                    if active != expected:
+                        self.fail(f"code {code:#04x}, floor {floor}, average {average}: "
+                                  f"active {active}, exact compare {expected}")
+                    checked += 1
+        self.assertGreater(checked, 256 * len(floors) * 3)
+
+    def test_exactly_mapped_codes_keep_1_0_flags(self):
+        mapped = {field: rm.exact_code(field) for field in range(256)}
+        self.assertEqual({f for f, code in mapped.items() if code is not None}, EXACT_FIELDS)
+        self.assertEqual(len(EXACT_FIELDS), 76)
+        floors = floor_samples()
+        for field in sorted(EXACT_FIELDS):
+            code = mapped[field]
+            self.assertEqual(rm.threshold(code, "1.1"), Fraction(field, 16))
+            for floor in floors:
+                for average in averages_around(Fraction(field * floor, 16)):
+                    old = settled_step(field, "1.0", floor, average)
+                    self.assertEqual(old, 16 * average > field * floor)
+                    self.assertEqual(settled_step(code, "1.1", floor, average), old,
+                                     f"1.0 field {field}, 1.1 code {code:#04x}, floor {floor}, "
+                                     f"average {average}")
+
+    def test_nearest_code(self):
+        self.assertEqual(rm.nearest_code(0x40), 0x40)
+        self.assertEqual(rm.nearest_code(0xFF), 0x60)
+        for field in range(256):
+            target = Fraction(field, 16)
+            code = rm.nearest_code(field)
+            best = min(abs(exact_threshold(c) - target) for c in range(256))
+            self.assertEqual(abs(exact_threshold(code) - target), best)
+            if field in EXACT_FIELDS:
+                self.assertEqual(code, rm.exact_code(field))
+
+    def test_each_length_uses_its_own_field(self):
+        saved = rm.NUM_LENGTHS
+        rm.NUM_LENGTHS = 3
+        try:
+            regs = dict(rm.RESET_VALUES)
+            regs[rm.SMOOTH] = 0
+            regs[rm.THRESH] = 0xFF4000
+            regs[rm.FLOOR] = 0
+            settings = rm.Settings(regs, "1.1")
+            self.assertEqual(settings.weights, [(64, 16), (64, 256), (64, 31 << 15)])
+        finally:
+            rm.NUM_LENGTHS = saved
+
+    def test_release_switch(self):
+        self.assertEqual(rm.RELEASE, "1.0")
+        self.assertEqual(rm.Settings(rm.RESET_VALUES).release, "1.0")
+        with self.assertRaises(ValueError):
+            rm.Settings(rm.RESET_VALUES, "1.2")
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([idle] * 4, release="1.1")
+        self.assertEqual(model.partitions[3].settings_at(0.0, {}).weights, [(64, 256)])
 
 
 if __name__ == "__main__":
