@@ -213,7 +213,7 @@ An access is a four-phase handshake on ``cfg_clk``. The requester sets ``cfg_wri
    * - 0x02
      - ``THRESH``
      - RW
-     - ``[7:0]`` threshold of average 0, ``[15:8]`` of average 1, ``[23:16]`` of average 2, each in units of 1/16 of the floor
+     - ``[7:0]`` threshold code of average 0, ``[15:8]`` of average 1, ``[23:16]`` of average 2, see `Detection threshold`_
      - 0x0040_4040
    * - 0x03
      - ``FLOOR``
@@ -269,6 +269,105 @@ An access is a four-phase handshake on ``cfg_clk``. The requester sets ``cfg_wri
 Other indices read 0 and ignore writes. Bits not listed read 0. Fields of a register with fewer averages than three are stored but unused.
 
 A write to a detector register takes effect on every antenna within 8 core cycles of ``cfg_ack`` rising. Which sample is the first to see it is free. ``PREFIX`` and ``LONGPOS`` are read at each lead close for the next symbol, so a write takes effect from the second symbol after it. The symbol of tag 0 uses the prefix that the reset values select for slot position 0. ``COLLECT`` takes effect at the next window.
+
+Detection threshold
+-------------------
+
+Each ``THRESH`` field is a code with an exponent ``e`` in bits [7:4] and a mantissa ``m`` in bits [3:0]. It sets the threshold at ``(16 + m) * 2^(e - 2) / 16`` times the floor, and the specification gives the exact compare (Function, Power and smoothing). The codes run from 0.25 to 15,872 times, each step at most 1/16 of the threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - e
+     - m
+     - threshold (times the floor)
+     - use
+   * - 0x00
+     - 0
+     - 0
+     - 1/4 (-6.0 dB)
+     - the smallest
+   * - 0x94
+     - 9
+     - 4
+     - 20 x 2^7 / 16 = 160 (22.0 dB)
+     - 2 dB above a burst 20 dB over the settled floor, see below
+   * - 0x40
+     - 4
+     - 0
+     - 4 (6.0 dB)
+     - reset value
+   * - 0xC0
+     - 12
+     - 0
+     - 1,024 (30.1 dB)
+     - the smallest code of at least 1,000 times (30 dB); 0xBF gives 992 times
+   * - 0xFF
+     - 15
+     - 15
+     - 31 x 2^13 / 16 = 15,872 (42.0 dB)
+     - the largest
+
+The threshold is taken against the floor before each sample. A continuous burst that starts on a settled floor is not flagged when the code lies above the burst's level over that floor, so a code 2 dB above the burst keeps every burst sample: 0x94 (22.0 dB) for a burst 20 dB over the noise, and 0xC0 (30.1 dB) for one 28 dB over it. The floor then follows the burst whether or not its samples are active, and the threshold rises with it. A pulse on the burst is detected while the threshold times the floor is below the largest power of 2^31. With 0xC0 that holds only until the floor passes 2^31 / 1,024, about 2.1 x 10^6 or 20.2 dB above the cases' noise power of 20,000, so on a burst 28 dB over the noise only pulses in the burst's first instants are detected (specification, Dynamic range).
+
+Release 1.0 read each field as a threshold of ``THRESH / 16`` times the floor, and 0x40 is the only value that means the same in both releases. A 1.0 register image does not keep its meaning and must be converted. The 1.0 values 4 to 31, the even values to 62, the multiples of 4 to 124 and the multiples of 8 to 248 (76 values) have a 1.1 code with exactly the same threshold. Every other value takes the nearest code, and a tie takes the higher threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.0 value
+     - 1.0 threshold
+     - 1.1 code
+     - 1.1 threshold
+     - conversion
+   * - 0x00
+     - 0
+     - 0x00
+     - 1/4
+     - nearest, no 1.1 code detects every nonzero average
+   * - 0x10
+     - 1
+     - 0x20
+     - 1
+     - exact
+   * - 0x20
+     - 2
+     - 0x30
+     - 2
+     - exact
+   * - 0x30
+     - 3
+     - 0x38
+     - 3
+     - exact (case ``cfg``)
+   * - 0x40
+     - 4
+     - 0x40
+     - 4
+     - exact (reset value)
+   * - 0x60
+     - 6
+     - 0x48
+     - 6
+     - exact (case ``workload``, average 1)
+   * - 0x80
+     - 8
+     - 0x50
+     - 8
+     - exact
+   * - 0xC0
+     - 12
+     - 0x58
+     - 12
+     - exact (case ``workload``, average 0)
+   * - 0xFF
+     - 255/16 = 15.94
+     - 0x60
+     - 16
+     - nearest, 0.4% higher (case ``cfg``, register sweep with the links idle)
+
+The reference model gives the same conversion (``exact_code`` and ``nearest_code`` in model/rib_model.py).
 
 Resets
 ------
