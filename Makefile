@@ -123,6 +123,9 @@ clean-flow:
 include flow/back.mk
 include flow/eco.mk
 
+# RELEASE 1.1 ECO
+include flow/detector_eco.mk
+
 # OWN SIGN-OFF SCRIPTS
 include scripts/checks.mk
 
