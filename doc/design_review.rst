@@ -192,3 +192,55 @@ Budgets
      - Records stay in the partition's holding set and are fetched over ``stat_``. Each divider starts at its partition's close. P and F are floating point.
      - the first synthesis's cell counts (runs/synth_num_lengths.rst), the unit-by-unit sizes in the specification (Size), sign-off's ``size`` check
      - closed: sizes corrected in the specification
+
+Release 1.1
+-----------
+
+The 1.1 threshold encoding was read against the requirements in the same way, which gave R19 to R24. The specification, the interface note, the reference model and the ECO's patches carry the fixes. The bench cases named here run on the ECO's sources (``make eco-src``), and a row stays open until its run has passed on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 23 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R19
+     - An exponent and mantissa code without a bias reads the reset value 0x40 as 16 times. The reset value sits in the locked top RTL, so every case at the reset value would run 6 dB less sensitive than in 1.0.
+     - serious
+     - The threshold is ``(16 + m) * 2^(e - 2) / 16`` times the floor, so 0x40 stays at 4 times. It is the only code that means the same in both releases.
+     - the cases that run at the reset value (``pulses``, ``floor`` and others) passing unchanged on 1.1, and the conversion table in the interface note
+     - passes: the released cases at the reset value pass unchanged on 1.1 (``make eco-bench``, 12 of 12 runs)
+   * - R20
+     - A proof that the 1.1 detector equals the 1.0 detector fails for every code but 0x40, since the same field value means another threshold. A proof at the reset value alone leaves the other 75 codes with a 1.0 equivalent unproven.
+     - serious
+     - Equality with 1.0 is claimed only for the 76 exactly mapped codes, each 1.0 value ``T`` against its 1.1 code. Every other code is held to the exact compare.
+     - a formal equivalence proof over the 76 exactly mapped codes, not yet run by ``make``
+     - open: proofs per exponent have been run outside the flow, and the proof is not yet part of ``make eco-formal``
+   * - R21
+     - Pulses added to a continuous uplink burst at a level chosen against the noise are judged against a floor that has already followed the burst. A pulse meant to sit above the threshold can then fall below it, and the case checks a different margin than intended.
+     - serious
+     - Each pulse on a followed burst is placed against the model's floor at its own instant.
+     - the new uplink-burst case with pulses
+     - passes: ``uplink`` (132 pulses, each 6 dB over the threshold times its antenna's floor at onset) passes on 1.1 and fails on 1.0
+   * - R22
+     - A floor above 2^31 cannot be reached from the ports, because an average never exceeds the largest power. A bench sweep of the compare therefore stops at 2^31 and leaves the floors above it, where a truncated or saturated product would first show, unchecked.
+     - minor
+     - The bench sweeps the floor up to 2^31 from the ports. The whole 32-bit range is covered by the formal property of the compare and by the model's own test.
+     - the bench's threshold-range case up to 2^31, the formal property, and tests/model/test_model.py (all 256 codes, floors over the whole 32-bit range, against an exact expression)
+     - passes: model test, ``thresholds`` on the bench, and the compare property (``make eco-formal``, NUM_LENGTHS 1 and 3)
+   * - R23
+     - A second whole sign-off run of the top, besides the one in ``make signoff``, repeats a run that took 79 minutes of the 1.0 release run's 4 hours 15 minutes (runs/release_1_0.rst). With the ECO's own stages added, it pushes the 1.1 release run past six hours.
+     - serious
+     - ``make signoff`` runs each ECO configuration once, and no level is signed off twice as a whole run.
+     - the release run's ``make signoff``
+     - open
+   * - R24
+     - In 1.0 the largest threshold is 15.9 times the floor, so a wideband signal more than 12 dB above the noise is always flagged. At any setting ``t`` the floor follows a continuous burst, and nothing is detected once it reaches ``2^31 / t``.
+     - minor
+     - The 1.1 codes reach 15,872 times. The specification gives the limit with the cases' noise as the example (Dynamic range), and the interface note shows a code for a margin over a followed burst.
+     - the specification's dynamic-range table, and the bench's threshold-range case up to 2^31
+     - passes: ``thresholds`` (codes 0x00, 0xFF and both codes at every exponent boundary, floors 0 to 2^31) passes on 1.1 and fails on 1.0

@@ -288,11 +288,11 @@ Each ``THRESH`` field is a code with an exponent ``e`` in bits [7:4] and a manti
      - 0
      - 1/4 (-6.0 dB)
      - the smallest
-   * - 0x94
-     - 9
-     - 4
-     - 20 x 2^7 / 16 = 160 (22.0 dB)
-     - 2 dB above a burst 20 dB over the settled floor, see below
+   * - 0xA0
+     - 10
+     - 0
+     - 16 x 2^8 / 16 = 256 (24.1 dB)
+     - 2 dB above a burst 20 dB over the noise, see below
    * - 0x40
      - 4
      - 0
@@ -309,7 +309,7 @@ Each ``THRESH`` field is a code with an exponent ``e`` in bits [7:4] and a manti
      - 31 x 2^13 / 16 = 15,872 (42.0 dB)
      - the largest
 
-The threshold is taken against the floor before each sample. A continuous burst that starts on a settled floor is not flagged when the code lies above the burst's level over that floor, so a code 2 dB above the burst keeps every burst sample: 0x94 (22.0 dB) for a burst 20 dB over the noise, and 0xC0 (30.1 dB) for one 28 dB over it. The floor then follows the burst whether or not its samples are active, and the threshold rises with it. A pulse on the burst is detected while the threshold times the floor is below the largest power of 2^31. With 0xC0 that holds only until the floor passes 2^31 / 1,024, about 2.1 x 10^6 or 20.2 dB above the cases' noise power of 20,000, so on a burst 28 dB over the noise only pulses in the burst's first instants are detected (specification, Dynamic range).
+The threshold is taken against the floor before each sample. A continuous burst that starts on a settled floor is not flagged when the code lies above the burst's level over that floor. The settled floor follows every dip of the average, so it sits about 2 dB below the mean noise power (about 12,400 against 20,000 in the cases). Set 2 dB above the burst over that floor, the codes are 0xA0 (256 times) for a burst 20 dB over the noise and 0xC9 (1,600 times) for one 28 dB over it, which the case ``uplink`` uses. Codes set against the mean noise power instead, 0x94 (160 times) and 0xC0 (1,024 times), blank burst samples at the bursts' onsets in that case. The floor then follows the burst whether or not its samples are active, and the threshold rises with it. A pulse on the burst is detected only while the threshold times the floor is below the largest power of 2^31, so on a burst 28 dB over the noise only pulses in the burst's first instants are detected (specification, Dynamic range).
 
 Release 1.0 read each field as a threshold of ``THRESH / 16`` times the floor, and 0x40 is the only value that means the same in both releases. A 1.0 register image does not keep its meaning and must be converted. The 1.0 values 4 to 31, the even values to 62, the multiples of 4 to 124 and the multiples of 8 to 248 (76 values) have a 1.1 code with exactly the same threshold. Every other value takes the nearest code, and a tie takes the higher threshold.
 

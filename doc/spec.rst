@@ -88,7 +88,7 @@ The floor follows a continuous burst whether or not its samples are active, and 
      - about 135,300
      - 8.3 dB
 
-A burst below the level in the last column still lets a full-scale pulse through, and a weaker pulse needs a lower floor. The cases' radar pulses (amplitude 20,000, a power of 4 x 10^8) are detected at 4 times on a floor up to about 10^8, 37.0 dB above the noise. A continuous burst that rises from a settled floor is not flagged when the threshold lies above the burst's level over that floor, for example 0xC0 for a burst 28 dB over the noise. The floor then follows the burst, and a pulse on it is detected only while the threshold times the floor is below 2^31, so with 0xC0 only in the burst's first instants.
+A burst below the level in the last column still lets a full-scale pulse through, and a weaker pulse needs a lower floor. The cases' radar pulses (amplitude 20,000, a power of 4 x 10^8) are detected at 4 times on a floor up to about 10^8, 37.0 dB above the noise. A continuous burst that rises from a settled floor is not flagged when the threshold lies above the burst's level over that floor, for example 0xC9 (1,600 times) for a burst 28 dB over the noise, since the settled floor sits about 2 dB below the mean noise power. The floor then follows the burst, and a pulse on it is detected only while the threshold times the floor is below 2^31, so at 0xC9 only in the burst's first instants. At the default rise shift the floor also rises faster than the average of a pulse 6 dB over 1,600 times, so the case ``uplink`` writes a rise shift of 15 for that burst and uses pulses of 40 instants.
 
 Mask
 ~~~~
