@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
@@ -10,6 +11,7 @@ import rib_model as rm  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+RELEASE = "1.0"
 
 # SIGNAL LEVELS
 NOISE = 100.0           # per component
@@ -62,6 +64,12 @@ class Scene:
             for a in antennas:
                 self.i[p, start:, a] *= factor
                 self.q[p, start:, a] *= factor
+
+    def powers(self, p):
+        """Sample powers as the link carries them, one row per instant."""
+        i_part = np.clip(np.rint(self.i[p]), -32768, 32767).astype(np.int64)
+        q_part = np.clip(np.rint(self.q[p]), -32768, 32767).astype(np.int64)
+        return i_part * i_part + q_part * q_part
 
     def words(self, p):
         i_part = np.clip(np.rint(self.i[p]), -32768, 32767).astype(np.int64) & 0xFFFF
@@ -177,7 +185,8 @@ class Case:
         return rm.Model([plan.link() for plan in self.plans],
                         core_resets=self.core_resets, rx_resets=self.rx_resets,
                         writes=self.writes, eq_ready_low=self.eq_low,
-                        tready_random=tready, random_ready=random, cfg_shift=shift)
+                        tready_random=tready, random_ready=random, cfg_shift=shift,
+                        release=RELEASE)
 
     def run(self):
         model = self.model_for()
@@ -192,6 +201,10 @@ class Case:
                                      if a != b)
                         raise rm.TimingError(f"{self.name}: detector write timing changes "
                                              f"partition {p} word {first}")
+                # the floors in the records can move without any FFT word changing
+                if other.eq != model.eq:
+                    first = next(k for k, (a, b) in enumerate(zip(other.eq, model.eq)) if a != b)
+                    raise rm.TimingError(f"{self.name}: detector write timing changes eq word {first}")
         self.model = model
         return model
 
@@ -288,8 +301,10 @@ class Case:
         write_lines(folder, "meta.hex", [f"{value:08x}" for value in meta])
         return counts, finish
 
-    def build(self, make_beats=None):
+    def build(self, make_beats=None, check=None):
         self.run()
+        if check:
+            check(self)
         self.beats = make_beats(self) if make_beats else self.default_beats()
         self.expected = self.model.run_llr(self.beats)
         return self.emit()
@@ -525,7 +540,7 @@ def case_cfg():
     first = plans[0].time(m[0])
     if time + 1000 > first:
         raise rm.TimingError("cfg: register sweep runs into the traffic")
-    changes = [(rm.THRESH, 0x00404030), (rm.HANGOVER, 0x60), (rm.SMOOTH, 0x00000A65)]
+    changes = [(rm.THRESH, threshold(0x00404030)), (rm.HANGOVER, 0x60), (rm.SMOOTH, 0x00000A65)]
     for n, (addr, value) in zip(gaps, changes):
         at = plans[0].time(n) + 250
         case.write(at, addr, value)
@@ -690,7 +705,7 @@ def case_workload():
     plans = [LinkPlan(scene, p, m, phase_fs=300000 + 500000 * p) for p in range(4)]
     plans[2].stray(m[2] + 2000)
     case = Case("workload", scene, plans, FLAG_WORKLOAD)
-    case.write(20, rm.THRESH, 0x000060C0)
+    case.write(20, rm.THRESH, threshold(0x000060C0))
     hangover_writes(case, plans[0], 3680)
     hangover_writes(case, plans[0], 12672)
     case.closing(COUNTERS + [("r", rm.RXDROP + p) for p in range(4)])
@@ -718,6 +733,289 @@ def case_reset_marker():
     return case
 
 
+# THRESHOLD CODES
+# From release 1.1 a THRESH field is {e[3:0], m[3:0]} and a sample is active when
+# 64 A' > (16 + m) 2^e F. Release 1.0 read the field as T sixteenths of the floor.
+
+FULL_SCALE = 1 << 31    # I = Q = -32768
+
+
+def code_factor(code):
+    """(16 + m) 2^e, the threshold in 1/64 of the floor."""
+    return rm.compare_weights(code, "1.1")[1]
+
+
+def code_times(code):
+    return float(rm.threshold(code, "1.1"))
+
+
+def code_near(times):
+    """The 1.1 code nearest a threshold in decibels."""
+    return min(range(256), key=lambda code: abs(math.log(code_times(code) / times)))
+
+
+def threshold(value):
+    """A THRESH image given in 1.0 units, written in the selected release's units."""
+    if RELEASE == "1.0":
+        return value
+    fields = []
+    for k in range(3):
+        field = (value >> (8 * k)) & 0xFF
+        code = rm.exact_code(field)
+        fields.append(rm.nearest_code(field) if code is None else code)
+    return (value & ~0xFFFFFF) | fields[0] | (fields[1] << 8) | (fields[2] << 16)
+
+
+def square_pair(power):
+    """I and Q of a sample whose power is exactly power, or None."""
+    if power < 0 or power > FULL_SCALE:
+        return None
+    high = min(32768, math.isqrt(power))
+    low = math.isqrt(max(0, power - 32768 * 32768))
+    values = np.arange(low, high + 1, dtype=np.int64)
+    rest = power - values * values
+    roots = np.sqrt(rest.astype(np.float64)).astype(np.int64)
+    for adjust in (-1, 0, 1):
+        hits = np.nonzero(((roots + adjust) ** 2 == rest) & (roots + adjust <= 32768)
+                          & (roots + adjust >= 0))[0]
+        if len(hits):
+            i_part, q_part = int(values[hits[-1]]), int(roots[hits[-1]] + adjust)
+            return (-i_part if i_part == 32768 else i_part, -q_part if q_part == 32768 else q_part)
+    return None
+
+
+def isqrt_array(values):
+    roots = np.sqrt(values.astype(np.float64)).astype(np.int64)
+    roots -= roots * roots > values
+    roots += (roots + 1) * (roots + 1) <= values
+    return roots
+
+
+def power_at_most(bound):
+    """The largest power that a sample can carry with 64 p <= bound."""
+    limit = min(FULL_SCALE, bound // 64)
+    i_part = np.arange(0, min(32768, math.isqrt(limit)) + 1, dtype=np.int64)
+    q_part = np.minimum(isqrt_array(limit - i_part * i_part), 32768)
+    return int((i_part * i_part + q_part * q_part).max())
+
+
+def power_above(bound):
+    """The smallest power that a sample can carry with 64 p > bound, or None."""
+    limit = bound // 64
+    i_part = np.arange(0, 32769, dtype=np.int64)
+    rest = limit - i_part * i_part
+    q_part = np.where(rest >= 0, isqrt_array(np.maximum(rest, 0)) + 1, 0)
+    powers = i_part * i_part + q_part * q_part
+    powers = powers[(q_part <= 32768) & (powers <= FULL_SCALE)]
+    return int(powers.min()) if len(powers) else None
+
+
+def floor_near(start, accept, tries=4000):
+    """The first floor at or below start that a sample can set and that accept takes."""
+    for floor in range(start, max(0, start - tries), -1):
+        if square_pair(floor) is not None and accept(floor):
+            return floor
+    return None
+
+
+def threshold_points(code, rng):
+    """(floor, power) pairs on both sides of the threshold of one code."""
+    factor = code_factor(code)
+    top = min(FULL_SCALE, (64 * FULL_SCALE - 1) // factor)
+    # A tie needs 16 + m to be a sum of two squares, since floor and power both are.
+    # With m odd the floor is odd too, so that the product's lowest bit is set at the tie.
+    tie = None
+    if square_pair(16 + (code & 15)) is not None:
+        tie = floor_near(int(rng.integers(top // 4, top // 2 + 2)),
+                         lambda f: factor * f % 64 == 0 and f % 2 >= code % 2
+                         and square_pair(factor * f // 64) is not None)
+    if factor % 64:
+        # the boundary falls between two powers, so the bits shifted out decide
+        split = floor_near(int(rng.integers(top // 8, top // 4 + 2)),
+                           lambda f: factor * f % 64 != 0
+                           and square_pair(factor * f // 64) is not None
+                           and square_pair(factor * f // 64 + 1) is not None)
+    else:
+        split = floor_near(int(rng.integers(top // 8, top // 4 + 2)), lambda f: True)
+    points = [(0, 0), (0, 1)]
+    for floor in (1, tie, split, floor_near(top, lambda f: True), FULL_SCALE):
+        if floor is None:
+            continue
+        points.append((floor, power_at_most(factor * floor)))
+        above = power_above(factor * floor)
+        if above is not None:
+            points.append((floor, above))
+    points.append((FULL_SCALE, FULL_SCALE))
+    return list(dict.fromkeys(points))
+
+
+# DETECTOR TRACE
+
+def detector_trace(scene, plan, writes, stop):
+    """The floor before each sample of one partition's antennas, as the model computes it."""
+    timeline = rm.RegisterTimeline(writes, [])
+    powers = scene.powers(plan.p)
+    present = np.ones((stop, 4), dtype=bool)
+    for (valid, _, _), origin in zip(plan.lines, plan.origin):
+        if origin is not None and origin[0] < stop and not valid:
+            present[origin] = False
+    detectors = [rm.Detector() for _ in range(rm.ANTENNAS)]
+    floors = np.zeros((stop, rm.ANTENNAS), dtype=np.int64)
+    cache = {}
+    for n in range(stop):
+        regs = timeline.values(plan.time(n) + rm.LATENCY)
+        key = tuple(regs[a] for a in rm.DETECTOR_REGISTERS)
+        if key not in cache:
+            cache[key] = rm.Settings(regs, RELEASE)
+        settings = cache[key]
+        for a, detector in enumerate(detectors):
+            floors[n, a] = detector.floor
+            if present[n, a // 4]:
+                detector.step(int(powers[n, a]), settings)
+    return floors
+
+
+def blank_flags(model, p):
+    """Blank and fill flags of every antenna at every instant that left the delay line."""
+    segment = model.partitions[p].segments[0]
+    blanks = np.array([flags for _, _, flags, _, _ in segment.leaving], dtype=bool)
+    fills = np.repeat(np.array([words for _, _, _, _, words in segment.leaving], dtype=bool), 4, axis=1)
+    return blanks, fills
+
+
+# RELEASE 1.1 CASES
+
+BURST_SIGMA = {20: NOISE * 10 ** (20 / 20), 28: NOISE * 10 ** (28 / 20)}
+BURST_MARGIN_DB = 2.0
+PULSE_MARGIN_DB = 6.0
+PULSE_LENGTH = 40
+
+
+def case_uplink():
+    lengths = [400] * 10
+    m = starts(lengths)
+    scene = Scene(113, m[-1] + TAIL)
+    bursts = [(20, 1000, 2000, 0x0100000C), (28, 3000, 3800, 0x0100000F)]
+    for level, start, stop, _ in bursts:
+        scene.uplink(start, stop, sigma=BURST_SIGMA[level])
+    # The rise shift changes in a link gap, because a change while samples arrive
+    # moves the floors by a timing that the specification leaves free.
+    gap = (bursts[0][2] + bursts[1][1]) // 2
+
+    def link_plans():
+        plans = [LinkPlan(scene, p, m, phase_fs=400000 + 450000 * p) for p in range(4)]
+        for plan in plans:
+            plan.gap(gap, 0, 400)
+        return plans
+
+    plans = link_plans()
+    case = Case("uplink", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, bursts[0][3])
+
+    # Each threshold stands 2 dB above its burst over the floor that the detector
+    # holds before the burst, which sits below the noise's mean power.
+    stop = m[-1]
+    floors = np.stack([detector_trace(scene, plan, case.writes, stop) for plan in plans])
+    codes = []
+    for level, start, _, _ in bursts:
+        settled = floors[:, start, :].mean()
+        burst = 2 * (BURST_SIGMA[level] ** 2 + NOISE ** 2)
+        codes.append(code_near(burst / settled * 10 ** (BURST_MARGIN_DB / 10)))
+    case.write(400, rm.THRESH, codes[0] * 0x010101)
+    case.write(plans[0].time(gap - 200), rm.THRESH, codes[1] * 0x010101)
+    case.write(plans[0].time(gap) + 250, rm.FLOOR, bursts[1][3])
+
+    # Pulses 6 dB over the threshold times each antenna's floor at the pulse onset.
+    # The floor follows the burst, so each pulse reads it after the pulses before it.
+    pulses = [(0, 40, [0, 1], range(8)), (0, 40, [2], range(16)), (0, 300, [0], range(8, 16)),
+              (0, 300, [1, 3], range(0, 16, 2)), (0, 640, [3], range(1, 16, 2)),
+              (0, 640, [2], range(4)),
+              (1, 20, [0, 2], range(0, 8)), (1, 20, [3], range(16)), (1, 60, [1], range(16)),
+              (1, 60, [0], range(8, 16)), (1, 90, [2], range(8, 16))]
+    placed = []
+    for phase, offset, partitions, antennas in pulses:
+        start = bursts[phase][1] + offset
+        times = code_times(codes[phase]) * 10 ** (PULSE_MARGIN_DB / 10)
+        for p in partitions:
+            floor = detector_trace(scene, plans[p], case.writes, start + 1)[start]
+            for a in antennas:
+                amplitude = math.sqrt(times * floor[a])
+                if amplitude + 5 * BURST_SIGMA[bursts[phase][0]] > 32767:
+                    raise ValueError(f"uplink: pulse at {start} on {p}/{a} reaches full scale")
+                scene.pulse(start, PULSE_LENGTH, partitions=[p], antennas=[a], amplitude=amplitude)
+                placed.append((p, a, start))
+    # A plan copies the scene's words when it is made, so the pulses need new plans.
+    case.plans = link_plans()
+    case.pulses = placed
+    case.codes = codes
+    case.closing(COUNTERS)
+    return case
+
+
+def check_uplink(case):
+    """No burst sample blanked after settling, and every pulse sample blanked."""
+    model = case.model
+    hangover = rm.RESET_VALUES[rm.HANGOVER]
+    for p in range(rm.PARTITIONS):
+        flags, allowed = blank_flags(model, p)
+        for q, a, start in case.pulses:
+            if q != p:
+                continue
+            if not flags[start:start + PULSE_LENGTH, a].all():
+                raise AssertionError(f"uplink: pulse at {start} on {p}/{a} not blanked throughout")
+            allowed[start - rm.REACH_BACK:start + PULSE_LENGTH + hangover + 64, a] = True
+        stray = np.argwhere(flags & ~allowed)
+        if len(stray):
+            n, a = stray[0]
+            raise AssertionError(f"uplink: burst sample {n} of {p}/{a} blanked")
+    for phase, code in enumerate(case.codes):
+        print(f"uplink: burst {phase} code {code:02x} ({code_times(code):g} times)")
+
+
+def case_thresholds():
+    codes = [0x00] + [code for e in range(15) for code in ((e << 4) | 0xF, (e + 1) << 4)] + [0xFF]
+    codes += [0x61, 0x89, 0xAD, 0xE1]                                 # odd 16 + m, even e
+    slot = 150
+    first = 300
+    instants = first + slot * len(codes)
+    lengths = [512] * -(-instants // 512)
+    scene, m = short_scene(114, lengths, transmissions=False)
+    scene.i[:] = 0.0
+    scene.q[:] = 0.0
+    rng = np.random.default_rng(15)
+    tests = []
+    for k, code in enumerate(codes):
+        n = first + slot * k
+        points = threshold_points(code, rng)
+        if len(points) > rm.ANTENNAS:
+            raise ValueError(f"thresholds: {len(points)} points for code {code:02x}")
+        for a, (floor, power) in enumerate(points):
+            for at, value in ((n - 1, floor), (n, power)):
+                scene.i[0, at, a], scene.q[0, at, a] = square_pair(value)
+            tests.append((n, a, code, floor, power))
+    plan = LinkPlan(scene, 0, m)
+    case = Case("thresholds", scene, idle_plans(scene, [plan], [0]), FLAG_RANDOM)
+    case.write(20, rm.SMOOTH, 0x00000A60)                             # average = power
+    case.write(400, rm.FLOOR, 0x00100000)                             # floor = last power
+    case.write(800, rm.HANGOVER, 0)
+    # The unused fields hold other codes, so a compare that reads the wrong field fails.
+    for k, code in enumerate(codes):
+        value = code | ((code ^ 0xFF) << 8) | ((code ^ 0x5A) << 16)
+        case.write(plan.time(first + slot * k - 130), rm.THRESH, value)
+    case.tests = tests
+    case.closing(COUNTERS)
+    return case
+
+
+def check_thresholds(case):
+    """Each test sample is blanked exactly when the exact compare says so."""
+    flags, _ = blank_flags(case.model, 0)
+    for n, a, code, floor, power in case.tests:
+        if flags[n, a] != (64 * power > code_factor(code) * floor):
+            raise AssertionError(f"thresholds: code {code:02x} floor {floor} power {power} "
+                                 f"at {n} on antenna {a} disagrees with the model")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -734,15 +1032,38 @@ BUILDERS = {
 }
 
 
+ECO_BUILDERS = {
+    "uplink": (case_uplink, None),
+    "thresholds": (case_thresholds, None),
+}
+
+CHECKS = {
+    "uplink": check_uplink,
+    "thresholds": check_thresholds,
+}
+
+
 def main():
+    global CASES, RELEASE
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
-    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("cases", nargs="*", help="cases to write (all of the release by default)")
+    parser.add_argument("--release", choices=rm.RELEASES, default="1.0",
+                        help="detector release whose THRESH format and compare the cases use")
+    parser.add_argument("--root", default=CASES, help="folder that receives one folder per case")
     args = parser.parse_args()
-    names = args.cases or list(BUILDERS)
+    RELEASE = args.release
+    CASES = os.path.abspath(args.root)
+    builders = dict(BUILDERS)
+    if RELEASE == "1.1":
+        builders.update(ECO_BUILDERS)
+    names = args.cases or list(builders)
     for name in names:
-        make, beats = BUILDERS[name]
+        if name not in builders:
+            parser.error(f"{name} is not a case of release {RELEASE}")
+    for name in names:
+        make, beats = builders[name]
         case = make()
-        counts, finish = case.build(beats)
+        counts, finish = case.build(beats, CHECKS.get(name))
         print(f"{name:13s} lines {sum(counts):8d}  ends {finish / 1000:8.1f} us  "
               f"symbols {len(case.model.stored())}")
 
