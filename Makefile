@@ -126,6 +126,7 @@ include flow/eco.mk
 # RELEASE 1.1 ECO
 include flow/detector_eco.mk
 include flow/eco_bench.mk
+include flow/eco_partition.mk
 include flow/eco_formal.mk
 
 # OWN SIGN-OFF SCRIPTS
