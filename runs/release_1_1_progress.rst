@@ -1,0 +1,57 @@
+Release 1.1: threshold ECO, first runs
+=====================================
+
+Release 1.1 changes the ``THRESH`` encoding to an exponent and a mantissa, so that a threshold reaches 15,872 times the floor (specification, Detection threshold). The released RTL and the scripts that build 1.0 are unchanged. The RTL and test changes are patches under eco/ that ``make eco-src`` applies to a copy in build/eco/src. These runs were made in the working checkout on the 1.0 databases of the release run (runs/release_1_0.rst, hashes equal). None of them is a release run, and 1.1 is not signed off.
+
+Function
+--------
+
+``make eco-bench`` builds the released bench with its patches around the 1.1 RTL and runs the twelve runs that the ECO's design.json lists. All twelve pass, in 13 to 16 s together. Two runs now take two cases each, with a full reset between them, because the released cases already fill the twelve runs that sign-off allows: ``reset_cfg,thresholds`` and ``reset_marker,uplink``. ``signoff run signoff/rib_blanker_eco.toml --only lock,design,bench`` passes (design 14 of 14, bench 16 of 16).
+
+The two new cases fail on the released RTL and bench (``make eco-bench-1.0``). ``uplink`` is run there with 0xFF, the highest 1.0 threshold, in place of each 1.1 code:
+
+::
+
+   MISMATCH uplink: fft0 word 6976: expected 800018fff8fff5fff8 got 880018fff800000000
+   BENCH FAIL uplink: 11 errors, first: fft0 word 6976: expected 800018fff8fff5fff8 got 880018fff800000000
+   BENCH FAIL thresholds: 10 errors, first: fft0 word 2402: expected 920000000015563b29 got 9a0000000000000000
+
+Word 6976 is instant 872, 128 instants before the 20 dB burst starts, so 1.0 flags the burst from its first sample and blanks back from it.
+
+The re-encoded cases differ from 1.0's only in the ``THRESH`` write and its read-back: ``cfg`` writes 0x00404038 for 0x00404030 and ``workload`` 0x00004858 for 0x000060C0. Every other file is identical, so their outputs equal 1.0's. ``make eco-cases-check`` regenerates the 28 case patches and compares them with the committed ones.
+
+Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - ``>`` for ``>=``, tie bit dropped, tie mask with exponent bit 0 stuck at 1, product bit 35 dropped, average bit 31 dropped
+     - caught by ``thresholds``
+   * - shift by e - 1 or e + 1, 16F term missing, 8F for 16F
+     - caught by all five runs
+   * - exponent bit 3 stuck at 0, mantissa bit 0 or 3 dropped, mantissa from field 1
+     - caught by ``thresholds`` and ``uplink`` or ``cfg``
+   * - product bit 36 dropped
+     - survives, and is equivalent: a floor reached from the ports is at most 2^31, so the product stays below 31 x 2^31 < 2^36
+
+The tie-mask mutant survived the first round, because a tie needs an odd product at an even exponent, which the boundary codes never give. Four codes with odd mantissas were added to ``thresholds``, which now catches it.
+
+``make eco-formal`` proves that the detector's active flag equals 64 A' > (16 + m) 2^e F for every code, floor and average (sby prove, yices, NUM_LENGTHS 1 and 3, about two minutes in all), and sees the property fail on a detector without the tie bit and on one whose product is cut to 36 bits. The proof of equality with 1.0 over the 76 exactly mapped codes is not yet in ``make``: proofs split by exponent were run outside the flow and passed for exponents 0 to 3 and 5, and the packaged proof is open.
+
+Layout
+------
+
+The partition's ECO stage (``flow/eco_partition.mk``) starts from the 1.0 final database. Synthesis of the patched RTL gives 45,305 cells against 45,785, the detector 10,833 against 11,321 (1,568.8 against 1,650 um2). The patch compares the two netlists by register: 78 registers go (``product_high5`` and three bits of ``product6`` per antenna), 16 come in because 1.0's synthesis had merged them, 84 register inputs change, and 1,293 gates are copied in. Placement moved no 1.0 cell. Hold repair on the new paths left shift hold at 2.0 ps at FF before routing, and setup at SS stayed at 22.9 ps on the flow's extraction.
+
+The first routing run rerouted 1,805 nets. Detailed routing started from 3,372 violations and ended at 0 after seven iterations, in 56 minutes: the router works over the whole die however few nets changed. After extraction shift mode read 11.2 ps hold at SS and 3.0 ps at FF. Fill, GDS, views and the ECO's sign-off have not run yet, and a second routing run from an edited patch stage was in progress when this record was written.
+
+Open
+----
+
+- The equality proof with 1.0 over the exactly mapped codes, packaged in ``make eco-formal``.
+- The partition's fill, GDS and views, the ``[frozen]`` exception list, and the whole ECO sign-off at the partition.
+- The top's re-timing on the 1.1 views, its GDS with the 1.1 partition and its ECO sign-off.
+- The hand-off corrections: views no more than 2 ps more optimistic than flat timing, plain SDC, the stale integration text, and the reproduction of 1.0's top database and GDS files.
+- The release target structure (``make signoff`` running the ECO configurations, the 1.0 sign-off under its own target) and the 1.1 release run.
