@@ -38,7 +38,9 @@ Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each):
 
 The tie-mask mutant survived the first round, because a tie needs an odd product at an even exponent, which the boundary codes never give. Four codes with odd mantissas were added to ``thresholds``, which now catches it.
 
-``make eco-formal`` proves that the detector's active flag equals 64 A' > (16 + m) 2^e F for every code, floor and average (sby prove, yices, NUM_LENGTHS 1 and 3, about two minutes in all), and sees the property fail on a detector without the tie bit and on one whose product is cut to 36 bits. The proof of equality with 1.0 over the 76 exactly mapped codes is not yet in ``make``: proofs split by exponent were run outside the flow and passed for exponents 0 to 3 and 5, and the packaged proof is open.
+``make eco-formal`` runs two proofs (sby prove with yices, k-induction, 5 minutes 26 s on three solver processes in a later run on the same sources). The first sets the 1.1 detector against the released one at NUM_LENGTHS 1. The 1.1 copy gets the code {e, m}, and the 1.0 copy gets T = (16 + m) 2^(e - 2) for e from 0 to 5 (the 76 exactly mapped codes). Every output is equal in every cycle from any pair of matching states, all-zero included. It runs once per exponent, 54 to 175 s each. The second proves, for all 256 codes and every floor and average, that the active flag equals 64 A' > (16 + m) 2^e F, at NUM_LENGTHS 1 and 3. ``make eco-formal-negative`` passes only when four wrong versions fail: 48 paired with the code of 50, ``>=`` for ``>``, no tie bit, and a 36-bit product. Not proved: equality with 1.0 at NUM_LENGTHS 3 (three of six exponent rotations did not finish within an hour), scan, and the clock gate cell.
+
+The proofs found a fault of the 1.1 RTL. The detector reads the mantissa at stage 4 and the exponent at stage 6, so a sample between those stages during a ``THRESH`` write uses the old mantissa with the new exponent. Writing 0x50 (8 times) over 0x4F (7.75 times) gives 15.5 times for up to two pairs, a threshold that is neither setting and that the model cannot give. A check that reads the whole code at stage 4 fails on the 1.1 RTL. The fix (the exponent taken at stage 4 and carried to stage 6) adds flops to the patch and is open.
 
 Layout
 ------
@@ -50,7 +52,7 @@ The first routing run rerouted 1,805 nets. Detailed routing started from 3,372 v
 Open
 ----
 
-- The equality proof with 1.0 over the exactly mapped codes, packaged in ``make eco-formal``.
+- The mixed threshold for up to two pairs during a ``THRESH`` write (see Function), and equality with 1.0 at NUM_LENGTHS 3.
 - The partition's fill, GDS and views, the ``[frozen]`` exception list, and the whole ECO sign-off at the partition.
 - The top's re-timing on the 1.1 views, its GDS with the 1.1 partition and its ECO sign-off.
 - The hand-off corrections: views no more than 2 ps more optimistic than flat timing, plain SDC, the stale integration text, and the reproduction of 1.0's top database and GDS files.
