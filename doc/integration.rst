@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from the partition's fourth pass (SIGNOFF PASS) and the top's third pass (runs/top_third_pass.rst).
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from release 1.0 (runs/release_1_0.rst), whose databases are the partition's fourth pass and the top's third pass after ECO run 3 (runs/top_third_pass.rst), unless a row names another run.
 
 Hand-off views
 --------------
 
-We deliver the views with ``make handoff``. It copies or writes every view from the final routed databases into ``build/handoff/<level>``, reads the partition's views back and times the top on them and flat. It runs no stage, so it must follow the last stage runs, and it fails if a view is missing or a check fails. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
+We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or writes every file from the final routed databases into ``build/handoff/<level>``, reads the partition's views back, times the top on them and flat, and checks the constraints against the project's. It runs no stage, so it must follow the last stage runs, and it fails if a file is missing or a check fails. ``HANDOFF_FINAL_rib_blanker`` and ``HANDOFF_FINAL_sunny_rib`` point it at other final databases, such as those of the release 1.1 ECO (``build/eco/rib_blanker`` and ``build/eco/sunny_rib``), and ``HANDOFF_SIGNOFF`` at the sign-off run whose extraction it takes. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -17,22 +17,22 @@ We deliver the views with ``make handoff``. It copies or writes every view from 
      - source
    * - ``<level>.gds``
      - both
-     - ``build/<level>/final.gds``. The top's GDS contains the partitions. The SRAM macros have no layout in the kit and stay empty cells.
+     - ``final.gds`` of the level. The top's GDS contains the partitions. The SRAM macros have no layout in the kit and stay empty cells.
    * - ``<level>.lef``
      - both
-     - the partition's routed abstract from ``build/views``, the top's written by ``write_abstract_lef`` from its final database
+     - written by ``write_abstract_lef`` from the final database, the partition's by ``flow/views_1_1.tcl``
    * - ``rib_blanker_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - partition
-     - func-mode timing views, each corner written in a session that loads that corner alone
+     - func-mode timing views, written by ``flow/views_1_1.tcl`` from the final database, each corner in a session that loads that corner alone
    * - ``<level>.v``
      - both
      - final netlist, without fillers and tap cells
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - both
      - sign-off's extraction when sign-off ran on the same final database, otherwise the flow's ``<level>.spef``. The three files are identical, because the kit's RC rules hold one corner.
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc`` and ``sdc.tcl``
+   * - ``<level>.<mode>.<corner>.sdc``
      - both
-     - the constraints of each mode and a copy of the file that they source
+     - the constraints of func and shift mode at SS, TT and FF in plain SDC, written by ``flow/plain_sdc.tcl``
    * - ``<level>.pins.csv``
      - both
      - the pin order
@@ -40,24 +40,147 @@ We deliver the views with ``make handoff``. It copies or writes every view from 
      - both
      - hold buffers by path class, with the check against the area limit
 
-The copy in ``build/handoff`` was made before the partition's present final run and before the constraint and clock tree changes of the shift-mode work, so ``make handoff`` must be run again once both levels have their final runs.
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views are the top's model of the partition at sign-off, so they must read each pin no better than flat timing does. Release 1.0's views (``flow/views.tcl``, still used by the 1.0 build) came from ``write_timing_model`` alone and read the partition's pins up to 94 ps better than flat timing for setup (398 ps on the scan inputs) and 43 ps for hold (table below), for these reasons:
+
+- ``write_timing_model`` sets every derate aside while it measures, and the top does not derate check arcs, so the 5% on-chip variation inside the partition (late data, early capture clock, or the reverse for hold) was missing from every setup and hold arc.
+- The rx arcs were measured with rx_clk ideal, so they were referred to the clock at the pin. The top counts its rx budgets from that pin on the views, but flat from the rx flop nearest the rx_clk mean, whose late arrival the views left out.
+- The arcs were single numbers measured with no slew at any pin, while the top brings core_clk to the pins at 40 to 61 ps and some control inputs at up to 410 ps.
+- A clock-to-output arc is one value, which the top takes late for setup and early for hold, so hold through the outputs read the slowest path.
+- The reset and scan inputs are bounded from the top's ports with ``-ignore_clock_latency``, while their arcs subtracted the partition's clock insertion.
+
+``flow/views_1_1.tcl`` keeps ``write_timing_model`` for the pins, capacitances, limits and clock tree arcs, and measures every check and clock-to-output arc again in the same session, with the partition's func SDC but its port budgets, drivers and loads held back, sign-off's 5% derates and on-chip variation, and no clock uncertainty.
+
+- A setup arc is the capture clock's period less the slack from the pin, a hold arc the negative hold slack, with each input arriving at the edge of its budget's clock. The rx inputs arrive at the rx reference register, which the partition's own rx budget names, and the control inputs at the clock pin, since the top drives them from its own registers.
+- The arcs are tables of the clock slew at the pin (2 to 80 ps) and of the data slew (2 to 500 ps) or the output load (1.44 to 92.16 fF).
+- Each clock-to-output arc is given as the values ``late`` and ``early`` of the mode group ``delay_bound``. No mode is set in timing, so the timer keeps both and takes the late one for setup and the early one for hold. OpenSTA merges two plain timing groups between the same pins. Both values are divided by the top's 5% cell derates, which the top applies to them again.
+- The reset and scan inputs, on the virtual clock ``async_in``, carry their bounded delay and setup time without clock latency.
+- The top reads each pin as a lumped capacitance. Flat timing sees the port wire's resistance shield part of it, so on the views the top reaches an input later, which is optimistic for hold, and reads the wire behind an output faster. Each input's hold arc therefore carries the delay that the budget's BUFx4 takes to charge the pin's capacitance, and each late clock-to-output arc 0.4 ps per fF of load, the most by which the comparison below found the wire behind an output read faster (0.36 ps per fF at FF).
+
+``scripts/view_flat_compare.tcl`` checks the views. It times the top on them at SS, TT and FF with the top's func SDC, and flat with both netlists and their parasitics as ``scripts/flat_load.tcl`` loads them. For every partition pin it compares the slack at the pin on the views with the worst flat slack of the paths through it, and it fails if any pin group, check and corner reads more than 2 ps better on the views. The top's own port budgets count from the register nearest the clock's mean, which flat is a partition flop 10 to 20 ps before the top's registers (runs/known_risks.rst). Both analyses therefore count them from the register that the top chose on the views, so that the comparison measures the views alone.
+
+The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 views (``check/views_against_flat.txt``), and the same comparison with the 1.0 views (``build/views``) against the same flat timing, gives the most by which a pin of each group reads better (positive) or worse (negative) on the views than flat, over the four copies and SS, TT and FF, in ps. Pins count copies, and the reset group holds ``core_rst_n`` and ``rx_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - check
+     - pins timed
+     - 1.0 views, most better
+     - 1.1 views, most better
+     - 1.1 views, most worse
+   * - rx link
+     - input
+     - setup
+     - 520
+     - 56.7
+     - 0.2
+     - 0.0
+   * - rx link
+     - input
+     - hold
+     - 520
+     - 43.1
+     - -0.1
+     - -0.9
+   * - control bus
+     - input
+     - setup
+     - 208
+     - 83.1
+     - 1.2
+     - -18.8
+   * - control bus
+     - input
+     - hold
+     - 208
+     - 33.7
+     - 0.9
+     - -24.0
+   * - statistics
+     - input
+     - setup
+     - 4
+     - 30.0
+     - 0.1
+     - -0.1
+   * - statistics
+     - input
+     - hold
+     - 4
+     - 31.2
+     - 0.4
+     - -1.2
+   * - reset
+     - input
+     - setup
+     - 8
+     - 94.0
+     - 0.6
+     - -362.1
+   * - reset
+     - input
+     - hold
+     - 4
+     - 15.6
+     - -2.8
+     - -7.9
+   * - scan
+     - input
+     - setup
+     - 16
+     - 398.3
+     - 0.5
+     - 0.0
+   * - fft words
+     - output
+     - setup
+     - 288
+     - 19.8
+     - 0.8
+     - -5.2
+   * - fft words
+     - output
+     - hold
+     - 288
+     - 6.3
+     - -0.2
+     - -5.2
+   * - statistics
+     - output
+     - setup
+     - 328
+     - 46.7
+     - -0.2
+     - -4.0
+   * - statistics
+     - output
+     - hold
+     - 328
+     - 6.8
+     - 0.8
+     - -2.4
+
+The 1.0 views fail the comparison at all 39 rows of group, check and corner, and the 1.1 views pass at every row. The largest pessimism, 362 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.4 ps at FF (sign-off on the 1.0 views read 20.5 ps), against 7.8 ps flat.
 
 Timing the top
 ~~~~~~~~~~~~~~
 
-Every SDC sources ``/opt/signoff/sdc.tcl`` by its absolute path. Either the delivered ``sdc.tcl`` is installed there or the source line is changed to point at it. It defines ``at_mean_arrival`` and ``mean_clock_arrival``, which count each port budget from the mean clock arrival at the level's own registers, measured in the session itself. It reads the timer's internal objects, so it runs in OpenSTA and OpenROAD only.
+The constraints are plain SDC and source nothing, so any SDC timer reads them. The port budgets count from the mean clock arrival at a level's own registers, which differs by corner, and so does the register nearest to it. Each mode therefore has one file for each corner, written from a session on the final database at that corner, and each budget names its reference register with ``-reference_pin``. The files set the routed clocks propagated, carry the comments of the project's constraints, exceptions' reasons included, and name nets, cells and pins of the delivered netlists, so they must be read with those linked.
 
-- On a routed design, set ``::clock_tree_built`` to 1 before the SDC is read. The clocks are then propagated and the budgets count from the measured mean. Without it they count from the ideal edge.
-- Load every corner that will be timed before the SDC is read, because the reference register is the one nearest the mean at every loaded corner.
-- Read the SDC with the delivered netlists linked, since it names their nets and registers.
-- The partition's views time the rx inputs against the clock of the rx flops as if it stood at the partition pin, while their clock tree arcs keep the real insertion. The top's func SDC therefore counts the rx budgets (915/60 ps) from the clock at ``u_blanker<p>/rx_clk`` when the views are loaded and the tree is built. Timed flat, with the partition netlists, ``at_mean_arrival`` finds the rx flops themselves.
-- ``rib_blanker_view_dir`` is not read by the present constraints. Only the SDC in the earlier hand-off copy, which added the view's insertion from the Liberty file, needs it set to the folder that holds ``rib_blanker_SS.lib``.
-- The partition's views are written from a copy of its func SDC without ``set_driving_cell``, because a driving cell on a clock port would be counted into every arc of the view. The top's own ports keep their BUFx4 driver.
+- The top's files are written with the partition's views loaded, as the top is signed off. The rx link budgets (915/60 ps) count from the clock at ``u_blanker<p>/rx_clk``, which the views refer their rx arcs to. Timed flat, with the partition netlists, the budgets count from the rx flops, and the partition's crossing exceptions must be applied to each copy, as ``scripts/flat_load.tcl`` does.
+- The top's own budgets count from a top register, the one nearest the mean of the top's registers. With the project's constraints, flat timing picks a partition flop instead (runs/known_risks.rst). The plain files hold the register fixed in both.
+
+``scripts/sdc_slacks.tcl`` times each plain file in a session of its own and compares it with the project's constraints, as read in the session that wrote the file. In ``make handoff`` on the release 1.0 databases (``check/sdc_against_project.txt``) the worst setup and hold slack of every clock group and of the bounded paths, and the number of constrained setup and hold endpoints, are equal at both levels, in both modes and at SS, TT and FF, to 0.1 fs, the resolution of the tables. The plain files hold the same commands and reference registers, so no tolerance is needed. The partition's SS file timed at FF reads core_clk setup 3.2 ps better than the FF file, which is why each corner has its own.
 
 Clocks
 ------
 
-core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan (143 to 146 ps in the tree run now in progress), which brings the flat means to the 500 and 420 ps that the senders expect.
+core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan (138 to 149 ps at SS on the final database, timed on the views), which brings the flat means to the 500 and 420 ps that the senders expect.
 
 Partition
 ~~~~~~~~~
@@ -116,7 +239,7 @@ At the tree stage of the same run (``cts_clocks.txt``, placement parasitics) the
 Top
 ~~~
 
-The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and sign-off's parasitics (``make check-clocks``, top third pass, database of ECO run 2, runs/top_third_pass.rst); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
+The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and sign-off's parasitics (``make check-clocks`` in the release 1.0 run); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +342,7 @@ The 19 chains each have their own ports. ``scan_in[4p + k]`` and ``scan_out[4p +
    * - top chain 16
      - core_clk
      - 3,182
-     - ``build/sunny_rib/reports/stitch_chains.txt``, stitch of the run in progress
+     - ``build/sunny_rib/reports/stitch_chains.txt``
    * - top chain 17
      - core_clk
      - 3,182
@@ -257,7 +380,7 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - 420 / -25
      - 420 / -25
      - core_clk
-     - 25.4 / 10.0 (``eq_ready`` at FF)
+     - 7.9 (``eq_ready`` at SS) / 21.6
    * - ``llr_in_*``
      - 380 / 40
      - 380 / 40
@@ -274,7 +397,7 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - cfg_clk
      - 4,852.5 / 451.5
 
-The top's slacks come from sign-off of the top's third pass (database of ECO run 2, runs/top_third_pass.rst; ``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's views. Timed flat, ``eq_ready`` missed hold at FF by 4.7 ps on that database, because its budget's reference register is a partition flop there; ECO run 3 adds a delay cell on such inputs. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from the release 1.0 sign-off of the top (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's 1.0 views. ECO run 3 gave the register inputs that an input port reaches a delay cell each, because flat timing with the project's constraints counts the input budgets from a partition flop and read ``eq_ready``'s hold 6.6 ps worse than the views did (runs/known_risks.rst). The delay cell costs ``eq_ready`` setup, 7.9 ps at SS. Flat hold is now 1.9 ps at FF (runs/release_1_0.rst). The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -306,7 +429,7 @@ The top's slacks come from sign-off of the top's third pass (database of ECO run
      - core_clk
      - 140.2 / 33.8
 
-The partition's slacks come from sign-off of its present final database (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
+The partition's slacks come from its release 1.0 sign-off (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
 
 Pin order
 ---------
@@ -349,13 +472,13 @@ The drop budget is 3% of the supply, 0.75% inside a partition and 2.25% at the t
      - 0.33% (2.3 mV)
      - 0.29%
      - 0.75%
-     - sign-off of the present final database, ``build/signoff/rib_blanker/report.json``
+     - release 1.0 sign-off, ``build/signoff/rib_blanker/report.json``
    * - top with partitions
      - 275.7
      - 1.93% (13.5 mV in ``u_blanker0``)
      - 1.78% (12.5 mV)
      - 2.25%
-     - sign-off of the top's third pass, database of ECO run 2 (runs/top_third_pass.rst)
+     - release 1.0 sign-off of the top (runs/release_1_0.rst)
 
 Sign-off feeds each net at every supply pin on the level's top supply layer (M6 in the partition, M9 at the top). The bump pattern is not modelled, so the top's drop is optimistic.
 
@@ -388,7 +511,7 @@ Hold buffers
 
 The limits are 8% of the cell area in the partition and 10% at the top. We ran ``make check-hold-buffers OWN_LEVELS=rib_blanker`` on ``build/rib_blanker/final.odb``, which found 1,577 buffers, 2.22% of 7,253.2 um2, and passed.
 
-.. list-table:: Partition, present final database
+.. list-table:: Partition, final database
    :header-rows: 1
 
    * - path class
@@ -442,7 +565,7 @@ The limits are 8% of the cell area in the partition and 10% at the top. We ran `
      - 2.22%
      - 100.0%
 
-The top's table, from ``make check-hold-buffers`` on the top's third pass (database of ECO run 2; ECO run 3 adds a delay cell or a few on input budgets), with the partitions' pins seen from the top as a class of their own:
+The top's table, from ``make check-hold-buffers`` on the top's final database in the release 1.0 run, with the partitions' pins seen from the top as a class of their own:
 
 .. list-table:: Top
    :header-rows: 1

@@ -13,6 +13,8 @@ Each corner's LEF and Liberty are read back in OpenROAD against the partition ne
 Views against flat timing
 -------------------------
 
+This comparison is superseded for the hand-off by runs/views_and_plain_sdc.rst, which compares every partition pin and finds the 1.0 views up to 94 ps optimistic (398 ps on the scan inputs). The 1.0 build and its sign-off still use these views.
+
 The top timed on the partition's Liberty against the top timed flat with the partition netlists and SPEF, worst slack in ps by clock and side (``check/view_vs_flat.txt``, excerpt):
 
 ::
