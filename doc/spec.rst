@@ -162,7 +162,7 @@ The pipeline runs south to north.
    * - ``rib_power``
      - Two squarers, pipelined.
    * - ``rib_detector``
-     - Averages, floor, settling and detection. Per-antenna state sits in eight-deep register chains that advance with each valid pair, so the pair index selects nothing. The threshold compare takes three stages, counted from the pair input: stage 5 forms ``F * m``, stage 6 the 37-bit ``P = 16 * F + F * m``, and stage 7 compares ``{64 * A' >> e, s}`` with ``{P, 0}``, where ``s`` is set when any bit is shifted out. Shifting the average instead of the product keeps the product at 37 bits, and ``s`` decides a tie, so the compare is exact.
+     - Averages, floor, settling and detection. Per-antenna state sits in eight-deep register chains that advance with each valid pair, so the pair index selects nothing. The threshold compare takes three stages, counted from the pair input: stage 5 forms ``F * m``, stage 6 the 37-bit ``P = 16 * F + F * m``, and stage 7 compares ``{64 * A' >> e, s}`` with ``{P, 0}``, where ``s`` is set when any bit is shifted out. Shifting the average instead of the product keeps the product at 37 bits, and ``s`` decides a tie, so the compare is exact. The exponent is registered at stage 5 together with ``F * m`` and carried to stage 6, so a sample always uses the mantissa and exponent of one ``THRESH`` value, even while the field is written.
    * - ``rib_mask``
      - Per-antenna two-entry interval queues, written with each pair's active flags and read for the pair that leaves the delay line. Fill runs are kept the same way, in a two-entry queue for each word position.
    * - ``rib_delay_line``
@@ -372,7 +372,7 @@ Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, 
      - 11,322
      - 2,777
      - 1,652.2
-     - The state chains hold the 1,280 bits as planned, but each pair's state also travels through six pipeline stages (about 1,500 more flops). The 33-bit arithmetic shift and the threshold product are split over stages for the 941 ps clock. The figures are of the 1.0 RTL. The 1.1 threshold drops the second 36-bit partial product of each antenna and three bits of the sum, 78 flops of the RTL, and its synthesis is not in this table.
+     - The state chains hold the 1,280 bits as planned, but each pair's state also travels through six pipeline stages (about 1,500 more flops). The 33-bit arithmetic shift and the threshold product are split over stages for the 941 ps clock. The figures are of the 1.0 RTL. The 1.1 threshold drops the second 36-bit partial product of each antenna and three bits of the sum (78 flops of the RTL) and adds a 4-bit exponent register at stages 5 and 6, which synthesis shares between the two antennas. Its synthesis is not in this table.
    * - ``rib_mask``
      - 20 x 2 x 2 x 10 = 800
      - 4,124

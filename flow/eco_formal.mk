@@ -1,6 +1,7 @@
 # RELEASE 1.1 DETECTOR PROOFS
 # Equality with 1.0 over the 76 codes that have a 1.0 value, one run per exponent, and the
-# exact compare for every code at NUM_LENGTHS 1 and 3. eco-formal-negative runs the wrong
+# exact compare for every code at NUM_LENGTHS 1 and 3, with THRESH free to change on any
+# cycle. eco-formal-negative runs the wrong
 # versions and passes only when every one of them fails. Each set keeps three solver
 # processes busy, so the two targets are meant to run one after the other.
 ECO_FORMAL_DIR := build/eco/formal

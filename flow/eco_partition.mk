@@ -29,11 +29,15 @@ ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(ECO_LIB_DIR
 ECO_COMMON := flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl flow/timing_libs.tcl flow/eco_common.tcl \
   $(FUNC_SDC_rib_blanker) constraints/rib_blanker.shift.sdc
 ECO_START := build/rib_blanker/final.odb build/rib_blanker/final.spef
+# The threshold's exponent is new in 1.1 and carried from stage 4 to stage 6 beside the
+# mantissa's product, so its registers start beside that product's.
+ECO_BUS_NEIGHBOURS := exponent5=product_low5 exponent6=product6
 
 eco-rib_blanker-patch: eco-rib_blanker-synth
 	$(call stage,$(ECO_LEVEL),2_patch,$(ECO_COMMON) flow/eco_patch.py flow/eco_rib_blanker.tcl build/rib_blanker/1_synth.v $(ECO_OUT)/1_synth.v $(ECO_START),$(ECO_OUT)/2_patch.odb,\
 	  python3 flow/eco_patch.py --old build/rib_blanker/1_synth.v --new $(ECO_OUT)/1_synth.v --lib $(ECO_LIBS) \
-	    --macro-lef-dir $(FLOW_HOME)/platforms/asap7/lef --patch $(ECO_OUT)/eco_patch.txt --report $(ECO_OUT)/reports/eco_patch.txt && \
+	    --macro-lef-dir $(FLOW_HOME)/platforms/asap7/lef --patch $(ECO_OUT)/eco_patch.txt --report $(ECO_OUT)/reports/eco_patch.txt \
+	    $(foreach pair,$(ECO_BUS_NEIGHBOURS),--bus-neighbour $(pair)) && \
 	  $(ECO_ENV) $(ECO_OPENROAD) flow/eco_rib_blanker.tcl)
 
 # SHIFT HOLD AND ROUTING
@@ -43,31 +47,35 @@ eco-rib_blanker-route: eco-rib_blanker-patch
 
 # FILL, NETLIST, GDS AND PARASITICS
 eco-rib_blanker-final: eco-rib_blanker-route
-	$(call stage,$(ECO_LEVEL),final,$(ECO_COMMON) flow/eco_finish.tcl flow/eco_gds.py $(ECO_OUT)/3_route.odb $(ECO_OUT)/3_route.spef,$(ECO_OUT)/final.gds,\
+	$(call stage,$(ECO_LEVEL),final,$(ECO_COMMON) flow/eco_finish.tcl flow/eco_gds.py flow/gds_dates.py $(ECO_OUT)/3_route.odb $(ECO_OUT)/3_route.spef,$(ECO_OUT)/final.gds,\
 	  $(ECO_ENV) $(ECO_OPENROAD) flow/eco_finish.tcl)
 
 # PARTITION VIEWS
-# views.tcl writes build/views/<design>/ below the folder it runs in, so it runs in a folder
-# of its own, one session a corner as in 1.0.
-ECO_VIEWS_SCRIPT ?= flow/views.tcl
-ECO_VIEWS_DIR := $(ECO_OUT)/views_run
+# The 1.1 views, written by flow/views_1_1.tcl as for the hand-off, one session a corner:
+# with several corners loaded, the fast view gets the slow clock-to-output and hides hold
+# misses at the top. The top's ECO stage and sign-off read them from build/eco/views.
+ECO_VIEWS := build/eco/views
 
 eco-rib_blanker-views: eco-rib_blanker-final
-	$(call stage,$(ECO_LEVEL),views,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl flow/timing_libs.tcl $(FUNC_SDC_rib_blanker) $(ECO_VIEWS_SCRIPT) $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef,$(ECO_OUT)/views/rib_blanker_FF.lib,\
-	  rm -rf $(ECO_VIEWS_DIR) $(ECO_OUT)/views && mkdir -p $(ECO_VIEWS_DIR) $(ECO_OUT)/views && \
-	  ln -s $(CURDIR)/flow $(ECO_VIEWS_DIR)/flow && ln -s $(CURDIR)/constraints $(ECO_VIEWS_DIR)/constraints && \
+	$(call stage,$(ECO_LEVEL),views,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl flow/timing_libs.tcl $(FUNC_SDC_rib_blanker) $(FUNC_SDC_sunny_rib) flow/views_1_1.tcl $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef,$(ECO_VIEWS)/rib_blanker/rib_blanker_FF.lib,\
+	  rm -rf $(ECO_VIEWS)/rib_blanker && mkdir -p $(ECO_VIEWS)/rib_blanker && \
 	  for corner in SS TT FF; do \
-	    ( cd $(ECO_VIEWS_DIR) && LEVEL=rib_blanker CORNER=$$corner BUILD_DIR=$(CURDIR)/$(ECO_OUT) FUNC_SDC=$(FUNC_SDC_rib_blanker) $(ECO_OPENROAD) $(ECO_VIEWS_SCRIPT) ) || exit 1; \
-	  done && cp $(ECO_VIEWS_DIR)/build/views/rib_blanker/* $(ECO_OUT)/views/)
+	    LEVEL=rib_blanker BUILD_DIR=$(ECO_OUT) CORNER=$$corner DB=$(ECO_OUT)/final.odb SPEF=$(ECO_OUT)/final.spef VIEW_DIR=$(ECO_VIEWS)/rib_blanker \
+	      FUNC_SDC=$(FUNC_SDC_rib_blanker) TOP_SDC=$(FUNC_SDC_sunny_rib) $(ECO_OPENROAD) flow/views_1_1.tcl || exit 1; \
+	    [ -s $(ECO_VIEWS)/rib_blanker/rib_blanker_$$corner.lib ] || { echo "no $$corner view written"; exit 1; }; \
+	  done)
 
 # FROZEN EXCEPTIONS
-# The committed list of the cells that the patch removed, written from the stage's record.
-.PHONY: eco-rib_blanker-frozen eco-rib_blanker-signoff
-eco-rib_blanker-frozen: eco-rib_blanker-route
-	python3 flow/eco_frozen.py $(ECO_OUT)/eco_cells.txt signoff/rib_blanker_eco.frozen.toml
+# The cells that the patch removed, listed for sign-off's frozen check in
+# signoff/rib_blanker_eco.frozen.toml, which flow/eco_frozen.py writes from the stage's
+# record. eco-rib_blanker-frozen writes the committed list; the sign-off target first checks
+# that the list written from this build equals it.
+.PHONY: eco-rib_blanker-frozen eco-rib_blanker-frozen-check
+ECO_FROZEN := signoff/rib_blanker_eco.frozen.toml
 
-# SIGN-OFF
-eco-rib_blanker-signoff: eco-rib_blanker-views
-	timeout 3h signoff run signoff/rib_blanker_eco.toml -j 4 --out $(ECO_OUT)/signoff; echo $$? > $(ECO_OUT)/signoff.status
-	@cat $(ECO_OUT)/signoff.status
-	@grep -qx 0 $(ECO_OUT)/signoff.status
+eco-rib_blanker-frozen: eco-rib_blanker-route
+	python3 flow/eco_frozen.py $(ECO_OUT)/eco_cells.txt $(ECO_FROZEN)
+
+eco-rib_blanker-frozen-check: eco-rib_blanker-route
+	python3 flow/eco_frozen.py $(ECO_OUT)/eco_cells.txt $(ECO_OUT)/frozen.toml
+	@cmp $(ECO_OUT)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the list of this build: run make eco-rib_blanker-frozen"; exit 1; }

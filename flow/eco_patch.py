@@ -186,17 +186,24 @@ def endpoints(netlist, cells):
     return points
 
 
-def sibling(name, present):
-    """The present register of the same bus nearest in bit index."""
+def sibling(name, present, aliases):
+    """The present register of the same bus nearest in bit index. A bus that is new in the
+    patch names, in aliases, a present bus of the same clock and stage to stand beside."""
     match = re.fullmatch(r"(.*)\[(\d+)\](_reg)", name)
     if not match:
         fail(f"new register {name} has no bus neighbour")
     head, bit, tail = match.group(1), int(match.group(2)), match.group(3)
-    pattern = re.compile(re.escape(head) + r"\[(\d+)\]" + re.escape(tail))
-    candidates = [(abs(int(m.group(1)) - bit), other) for other in present if (m := pattern.fullmatch(other))]
-    if not candidates:
-        fail(f"new register {name} has no bus neighbour")
-    return min(candidates)[1]
+    heads = [head]
+    for new_bus, old_bus in aliases:
+        aliased = re.sub(r"(?<![\w$])" + re.escape(new_bus) + r"(?=\[|$)", old_bus, head)
+        if aliased != head:
+            heads.append(aliased)
+    for candidate_head in heads:
+        pattern = re.compile(re.escape(candidate_head) + r"\[(\d+)\]" + re.escape(tail))
+        candidates = [(abs(int(m.group(1)) - bit), other) for other in present if (m := pattern.fullmatch(other))]
+        if candidates:
+            return min(candidates)[1]
+    fail(f"new register {name} has no bus neighbour")
 
 
 def macro_outputs(netlist, cells, lef_dir):
@@ -223,6 +230,8 @@ def main():
     parser.add_argument("--macro-lef-dir", required=True)
     parser.add_argument("--patch", required=True, help="edits for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--bus-neighbour", action="append", default=[], metavar="NEW=OLD",
+                        help="a bus that is new in the patch stands beside this present bus")
     args = parser.parse_args()
 
     old = Netlist(args.old)
@@ -258,7 +267,12 @@ def main():
             fail(f"{point[0]} changes master")
         elif new_eval.word(net) != old_eval.word(old_points[point]):
             changed.append(point)
-    siblings = {name: sibling(name, kept) for name in added}
+    aliases = []
+    for pair in args.bus_neighbour:
+        if pair.count("=") != 1 or not all(pair.split("=")):
+            fail(f"--bus-neighbour {pair}: expected NEW=OLD")
+        aliases.append(tuple(pair.split("=")))
+    siblings = {name: sibling(name, kept, aliases) for name in added}
     if not changed and not removed and not added:
         fail("the netlists have the same registers and functions")
 

@@ -379,7 +379,8 @@ puts [format "placement: %d cells placed, largest move in legalisation %.1f um" 
 global_connect
 
 # TIMING OF THE PATCH
-# The stage-7 compare now has the exponent's shifter in front of it, so the new paths are
+# The stage-7 compare now has the exponent's shifter in front of it, fed by the exponent
+# registers of stages 5 and 6, so the new paths are
 # reported before any repair, with placement parasitics on every changed net.
 set changed_nets [dict keys $touched]
 foreach inst $added_cells {
@@ -396,7 +397,7 @@ set patched_pins [dict create]
 foreach edit [edits_of connect] {
   lassign $edit name pin
   if {![string match $eco_prefix* $name]} {
-    if {![regexp {\.(exceed7|product6|product_low5)} $name -> group]} {
+    if {![regexp {\.(exceed7|product6|product_low5|exponent5|exponent6)} $name -> group]} {
       error "$name is outside the detector's compare stages"
     }
     dict lappend patched_pins $group [sta::find_pin [db_name $name]/$pin]

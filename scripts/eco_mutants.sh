@@ -11,13 +11,16 @@ RUNS=("+case=reset_cfg,thresholds" "+case=reset_marker,uplink" "+case=cfg" "+cas
 # MUTANTS OF THE 1.1 THRESHOLD LINES
 # name @@ expected verdict @@ text in the patched detector @@ replacement
 # product_bit36_dropped is equivalent: a floor is at most 2^31, so F (16 + m) stays below 31 x 2^31 < 2^36.
+# The two exponent_*_from_stage5 mutants mix two codes only for a sample in flight during a THRESH
+# write, which no bench run checks cycle by cycle. make eco-formal-negative must fail the compare
+# proof on each of them (compare_exponent_from_stage5, compare_exponent_bit2_from_stage5).
 MUTANTS=(
   "compare_ge@@caught@@} > {1'b0, product6[k], 1'b0};@@} >= {1'b0, product6[k], 1'b0};"
-  "sticky_dropped@@caught@@sticky6[k] = |({average6[k], 6'b0} & ~({38{1'b1}} << ctl_threshold[8*k+4 +: 4]));@@sticky6[k] = 1'b0;"
-  "shift_e_minus_1@@caught@@6'b0} >> ctl_threshold[8*k+4 +: 4];@@6'b0} >> (5'(ctl_threshold[8*k+4 +: 4]) - 5'd1);"
-  "shift_e_plus_1@@caught@@6'b0} >> ctl_threshold[8*k+4 +: 4];@@6'b0} >> (5'(ctl_threshold[8*k+4 +: 4]) + 5'd1);"
-  "exponent_bit3_stuck_0@@caught@@6'b0} >> ctl_threshold[8*k+4 +: 4];@@6'b0} >> {1'b0, ctl_threshold[8*k+4 +: 3]};"
-  "sticky_exponent_bit0_stuck_1@@caught@@<< ctl_threshold[8*k+4 +: 4]));@@<< (ctl_threshold[8*k+4 +: 4] | 4'd1)));"
+  "sticky_dropped@@caught@@sticky6[k] = |({average6[k], 6'b0} & ~({38{1'b1}} << exponent6[k]));@@sticky6[k] = 1'b0;"
+  "shift_e_minus_1@@caught@@6'b0} >> exponent6[k];@@6'b0} >> (5'(exponent6[k]) - 5'd1);"
+  "shift_e_plus_1@@caught@@6'b0} >> exponent6[k];@@6'b0} >> (5'(exponent6[k]) + 5'd1);"
+  "exponent_bit3_stuck_0@@caught@@6'b0} >> exponent6[k];@@6'b0} >> {1'b0, exponent6[k][2:0]};"
+  "sticky_exponent_bit0_stuck_1@@caught@@<< exponent6[k]));@@<< (exponent6[k] | 4'd1)));"
   "mantissa_bit3_dropped@@caught@@36'(ctl_threshold[8*k +: 4]);@@36'(ctl_threshold[8*k +: 3]);"
   "mantissa_bit0_dropped@@caught@@36'(ctl_threshold[8*k +: 4]);@@36'({ctl_threshold[8*k+1 +: 3], 1'b0});"
   "mantissa_from_next_field@@caught@@36'(ctl_threshold[8*k +: 4]);@@36'(ctl_threshold[8*k+8 +: 4]);"
@@ -26,6 +29,9 @@ MUTANTS=(
   "product_bit35_dropped@@caught@@{1'b0, product6[k], 1'b0};@@{1'b0, product6[k][36], 1'b0, product6[k][34:0], 1'b0};"
   "product_bit36_dropped@@equivalent@@{1'b0, product6[k], 1'b0};@@{2'b0, product6[k][35:0], 1'b0};"
   "average_bit31_dropped@@caught@@scaled6[k] = {average6[k], 6'b0}@@scaled6[k] = {1'b0, average6[k][30:0], 6'b0}"
+  "exponent_from_stage5@@proof@@exponent6[k] <= exponent5[k];@@exponent6[k] <= ctl_threshold[8*k+4 +: 4];"
+  "exponent_bit2_from_stage5@@proof@@exponent6[k] <= exponent5[k];@@exponent6[k] <= {exponent5[k][3], ctl_threshold[8*k+6], exponent5[k][1:0]};"
+  "exponent5_bit1_stuck_0@@caught@@exponent5[k] <= ctl_threshold[8*k+4 +: 4];@@exponent5[k] <= ctl_threshold[8*k+4 +: 4] & 4'b1101;"
 )
 
 [ -f "$SRC/$DETECTOR" ] || { echo "eco-mutants: $SRC/$DETECTOR is missing, run make eco-src"; exit 1; }
@@ -94,7 +100,7 @@ EOF
   verdict=caught
   [ -n "$failed" ] || verdict=survived
   if { [ "$expected" = caught ] && [ "$verdict" != caught ]; } \
-     || { [ "$expected" = equivalent ] && [ "$verdict" = caught ]; }; then
+     || { [ "$expected" != caught ] && [ "$verdict" = caught ]; }; then
     unexpected=$((unexpected + 1))
   fi
   printf '%-30s %-10s %-11s %s\n' "$name" "$expected" "$verdict" "${failed:--}" | tee -a "$report"

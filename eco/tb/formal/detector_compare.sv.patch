@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_compare.sv
-@@ -0,0 +1,93 @@
+@@ -0,0 +1,83 @@
 +// Exact threshold compare of the 1.1 detector, for every code, floor and average.
 +module detector_compare #(
 +  parameter int NUM_LENGTHS = 1
@@ -38,59 +38,49 @@
 +    .detect_valid(), .detect_index(), .detect_active(detect_active),
 +    .detect_floor0(), .detect_floor1());
 +
-+  // THRESH HISTORY
-+  // The mantissa is read at stage 4 and the exponent at stage 6. A sample that sees THRESH
-+  // change in between uses neither value, and is left out.
-+  logic [2:1][23:0] past_threshold;
-+  logic             held6;
-+
-+  always_ff @(posedge clk) past_threshold <= {past_threshold[1], ctl_threshold};
-+
-+  always_comb begin
-+    held6 = 1'b1;
-+    for (int k = 0; k < NUM_LENGTHS; k++)
-+      if (past_threshold[1][8*k +: 8] != ctl_threshold[8*k +: 8]
-+          || past_threshold[2][8*k +: 8] != ctl_threshold[8*k +: 8])
-+        held6 = 1'b0;
-+  end
-+
 +  // EXACT COMPARE
 +  // Active when 64 A' > (16 + m) 2^e F for some length, with A' the new average, F the
-+  // floor before the sample and {e, m} the sample's THRESH field. (16 + m) F is formed from
-+  // the floor at stage 4, where the detector reads the mantissa, and A' is taken at stage 6.
-+  // The widest side is below 2^52.
++  // floor before the sample and {e, m} the THRESH field that the sample reads at stage 4.
++  // Both halves of the code are taken there and carried to stage 6, so THRESH may change
++  // on any cycle: a sample must use one whole code, never the mantissa of one and the
++  // exponent of the next. A' is taken at stage 6. The widest side is below 2^52.
 +  for (genvar a = 0; a < 2; a++) begin : g_antenna
 +    logic [6:4][LAST:0][63:0] threshold;   // (16 + m) F
++    logic [6:4][LAST:0][3:0]  exponent;    // e
 +    logic                     exact6;
 +    logic [9:7]               expected;
-+    logic [9:7]               held;
 +
 +    always_comb
-+      for (int k = 0; k < NUM_LENGTHS; k++)
++      for (int k = 0; k < NUM_LENGTHS; k++) begin
 +        threshold[4][k] = (64'(u_detector.g_antenna[a].floor4) << 4)
 +                          + 64'(u_detector.g_antenna[a].floor4) * 64'(ctl_threshold[8*k +: 4]);
++        exponent[4][k] = ctl_threshold[8*k+4 +: 4];
++      end
 +
 +    always_comb begin
 +      exact6 = 1'b0;
 +      for (int k = 0; k < NUM_LENGTHS; k++)
-+        if (64'(u_detector.g_antenna[a].average6[k]) * 64'd64 > threshold[6][k] << ctl_threshold[8*k+4 +: 4])
++        if (64'(u_detector.g_antenna[a].average6[k]) * 64'd64 > threshold[6][k] << exponent[6][k])
 +          exact6 = 1'b1;
 +    end
 +
 +    always_ff @(posedge clk) begin
 +      threshold[6:5] <= threshold[5:4];
++      exponent[6:5] <= exponent[5:4];
 +      expected <= {expected[8:7], !u_detector.fill_pipe[6] && !u_detector.g_antenna[a].settling6 && exact6};
-+      held <= {held[8:7], held6};
 +    end
 +
 +    always_comb begin
-+      if (cycles == 3'd5 && held[9])
++      if (cycles == 3'd5)
 +        assert (detect_active[a] == expected[9]);
 +
-+      // The product at stage 6 is proved first, so that the compare is proved from it.
++      // The product and the exponent at stage 6 are proved first, so that the compare is
++      // proved from them.
 +      if (cycles >= 3'd2)
-+        for (int k = 0; k < NUM_LENGTHS; k++)
++        for (int k = 0; k < NUM_LENGTHS; k++) begin
 +          assert (64'(u_detector.g_antenna[a].product6[k]) == threshold[6][k]);
++          assert (u_detector.g_antenna[a].exponent6[k] == exponent[6][k]);
++        end
 +    end
 +  end
 +endmodule

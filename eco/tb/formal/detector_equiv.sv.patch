@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_equiv.sv
-@@ -0,0 +1,167 @@
+@@ -0,0 +1,169 @@
 +// The 1.1 detector against the released one, for THRESH codes with an exact 1.0 value.
 +module detector_equiv #(
 +  parameter int NUM_LENGTHS = 1,
@@ -164,6 +164,8 @@
 +      always_comb begin
 +        `HOLDS({released_product5, 2'b0} == 42'(eco_product5) << exponent_of(k))
 +        `HOLDS({u_released.g_antenna[a].product6[k], 2'b0} == 42'(u_eco.g_antenna[a].product6[k]) << exponent_of(k))
++        `HOLDS(u_eco.g_antenna[a].exponent5[k] == exponent_of(k))
++        `HOLDS(u_eco.g_antenna[a].exponent6[k] == exponent_of(k))
 +      end
 +    end
 +  end

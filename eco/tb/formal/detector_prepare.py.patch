@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_prepare.py
-@@ -0,0 +1,58 @@
+@@ -0,0 +1,66 @@
 +import pathlib
 +import re
 +import sys
@@ -50,12 +50,20 @@
 +
 +# WRONG VERSIONS OF THE ECO DETECTOR
 +compare = "exceed7[k] <= {scaled6[k], sticky6[k]} > {1'b0, product6[k], 1'b0};"
-+sticky = "sticky6[k] = |({average6[k], 6'b0} & ~({38{1'b1}} << ctl_threshold[8*k+4 +: 4]));"
++sticky = "sticky6[k] = |({average6[k], 6'b0} & ~({38{1'b1}} << exponent6[k]));"
++shift = "scaled6[k] = {average6[k], 6'b0} >> exponent6[k];"
++carry = "exponent6[k] <= exponent5[k];"
 +product = "product6[k] <= 37'({floor5, 4'b0}) + 37'(product_low5[k]);"
 +wrong = {
 +    "at_least": swap(eco, compare, compare.replace("} > {", "} >= {")),
 +    "no_sticky": swap(eco, sticky, "sticky6[k] = 1'b0;"),
 +    "narrow": swap(eco, product, "product6[k] <= {1'b0, 36'({floor5, 4'b0} + product_low5[k])};"),
++    # The first 1.1 draft: the exponent read at stage 6, two cycles after the mantissa.
++    "late_exponent": swap(swap(eco, shift, shift.replace("exponent6[k]", "ctl_threshold[8*k+4 +: 4]")),
++                          sticky, sticky.replace("exponent6[k]", "ctl_threshold[8*k+4 +: 4]")),
++    # Two mutants that the bench cannot see, because its THRESH writes meet no sample in flight.
++    "exponent_from_stage5": swap(eco, carry, "exponent6[k] <= ctl_threshold[8*k+4 +: 4];"),
++    "exponent_bit2_from_stage5": swap(eco, carry, "exponent6[k] <= {exponent5[k][3], ctl_threshold[8*k+6], exponent5[k][1:0]};"),
 +}
 +for name, text in wrong.items():
 +    (OUT / f"rib_detector_eco_{name}.sv").write_text(text)

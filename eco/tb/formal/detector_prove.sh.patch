@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_prove.sh
-@@ -0,0 +1,88 @@
+@@ -0,0 +1,91 @@
 +#!/usr/bin/env bash
 +set -uo pipefail
 +released=$(realpath "$1")
@@ -29,7 +29,10 @@
 +    configs=("equiv_wrong_map FAIL bmc 6 detector_equiv rib_detector_eco.sv -G EXPONENT=3 -G WRONG_MAP=1"
 +             "equiv_at_least FAIL bmc 6 detector_equiv rib_detector_eco_at_least.sv -G EXPONENT=2"
 +             "compare_no_sticky FAIL bmc 6 detector_compare rib_detector_eco_no_sticky.sv"
-+             "compare_narrow FAIL bmc 6 detector_compare rib_detector_eco_narrow.sv")
++             "compare_narrow FAIL bmc 6 detector_compare rib_detector_eco_narrow.sv"
++             "compare_late_exponent FAIL bmc 6 detector_compare rib_detector_eco_late_exponent.sv"
++             "compare_exponent_from_stage5 FAIL bmc 6 detector_compare rib_detector_eco_exponent_from_stage5.sv"
++             "compare_exponent_bit2_from_stage5 FAIL bmc 6 detector_compare rib_detector_eco_exponent_bit2_from_stage5.sv")
 +    ;;
 +  *)
 +    echo "detector_prove: unknown set $set"
