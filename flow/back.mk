@@ -33,7 +33,7 @@ sunny_rib-cts: rib_blanker-views
 # From the database of the post-route ECO stage (flow/eco.mk), which is the routed one
 # where nothing needed fixing.
 %-final: %-eco
-	$(call stage,$*,final,$(BACK_COMMON) flow/finish.tcl build/$*/6_eco.odb $(BLOCK_INPUTS_$*),build/$*/final.gds,\
+	$(call stage,$*,final,$(BACK_COMMON) flow/finish.tcl flow/gds_dates.py build/$*/6_eco.odb $(BLOCK_INPUTS_$*),build/$*/final.gds,\
 	  $(BACK_ENV) $(BACK_OPENROAD) flow/finish.tcl)
 
 # ROUTED PARTITION VIEWS

@@ -456,7 +456,9 @@ foreach inst $changed_insts {
     }
   }
 }
-set changed_nets [lsort -unique $changed_nets]
+# The nets are sorted by name. A handle names the object's address, which differs from
+# session to session, and the order in which the old wires go sets the ids of the new ones.
+set changed_nets [lmap name [lsort -unique [lmap net $changed_nets {$net getName}]] {$block findNet $name}]
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -500,7 +502,7 @@ write_db $out/6_eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_eco.spef
+write_parasitics $out/6_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/6_eco.spef
 }

@@ -58,11 +58,13 @@ exec timeout 20m klayout -zz -rd design_name=$design -rd in_def=$out/final.def \
 if {![file exists $out/final.gds]} {
   error "KLayout wrote no GDS"
 }
+# The time stamps are cleared as in the 1.0 finish, so that a rebuild gives the same bytes.
+exec timeout 10m python3 flow/gds_dates.py $out/final.gds >@ stdout 2>@ stderr
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
+write_parasitics $out/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/final.spef
 }

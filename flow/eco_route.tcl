@@ -99,7 +99,7 @@ write_db $out/3_route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/3_route.spef
+write_parasitics $out/3_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/3_route.spef
 }

@@ -64,11 +64,15 @@ exec timeout 20m klayout -zz -rd design_name=$design -rd in_def=$out/final.def \
 if {![file exists $out/final.gds]} {
   error "KLayout wrote no GDS"
 }
+# KLayout stamps the library and every cell with the time of writing. The stamps are
+# cleared, so that a rebuild gives the same bytes and the top's stages, which take the
+# partition's GDS as an input, stay up to date.
+exec timeout 10m python3 flow/gds_dates.py $out/final.gds >@ stdout 2>@ stderr
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
+write_parasitics $out/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/final.spef
 }

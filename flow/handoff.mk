@@ -204,8 +204,8 @@ handoff-readme:
 	@printf '\n%s\n' "$$HANDOFF_README_SDC" >> $(HANDOFF_DIR)/README.txt
 	@printf '\n%s\n' "$$HANDOFF_README_VIEWS" >> $(HANDOFF_DIR)/README.txt
 	@printf '\n%s\n' "$$HANDOFF_README_CHECK" >> $(HANDOFF_DIR)/README.txt
-	@cd $(HANDOFF_DIR) && find rib_blanker sunny_rib -type f | sort | xargs sha256sum > files.txt
-	@cd $(HANDOFF_DIR) && find rib_blanker sunny_rib -type f | sort | xargs ls -l
+	@cd $(HANDOFF_DIR) && find rib_blanker sunny_rib -type f | LC_ALL=C sort | xargs sha256sum > files.txt
+	@cd $(HANDOFF_DIR) && find rib_blanker sunny_rib -type f | LC_ALL=C sort | xargs ls -l
 	@echo "handoff: $(HANDOFF_DIR)/README.txt and $(HANDOFF_DIR)/files.txt written"
 
 # VIEW AND CONSTRAINT CHECKS

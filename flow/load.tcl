@@ -94,6 +94,35 @@ proc constraints_file {} {
   return constraints/$design.func.sdc
 }
 
+# SPEF with an empty date. write_spef puts the time of writing in the header, and the stages
+# that read the file would run again after a rebuild that changed nothing else.
+proc write_parasitics {file} {
+  write_spef $file
+  set input [open $file]
+  set output [open $file.partial w]
+  fconfigure $input -translation binary
+  fconfigure $output -translation binary
+  set found 0
+  for {set line 0} {$line < 20 && [gets $input text] >= 0} {incr line} {
+    if {[string match {\*DATE *} $text]} {
+      set text {*DATE ""}
+      set found 1
+    }
+    puts $output $text
+    if {$found} {
+      break
+    }
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$found} {
+    file delete $file.partial
+    error "$file has no *DATE line in its header"
+  }
+  file rename -force $file.partial $file
+}
+
 # The kit's clock wire estimate is 51 ohm/um, but the tree is routed on M5 at about 19.
 proc set_parasitics_estimate {} {
   global platform_dir

@@ -101,7 +101,7 @@ write_db $out/6_route.odb
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_route.spef
+write_parasitics $out/6_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/6_route.spef
 }

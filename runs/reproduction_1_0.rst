@@ -382,11 +382,13 @@ build's apart from run times, and 6_eco.spef differs from it only in the date li
      - 34d0f3dc8c8aef22
      - same database
 
-The SPEF change edits flow/load.tcl, which is an input of every stage from the
-floorplan on, so it reruns both levels from the floorplan. It is best taken with the
-1.1 rebuild, which reruns them anyway. The GDS change reruns both finish stages, and the
-partition's new GDS reruns the top's stages from the tree on. The ECO change reruns both
-ECO stages.
+All four changes are now in the flow. The SPEF change edits flow/load.tcl, which is an
+input of every stage from the floorplan on, so a build folder made before it reruns both
+levels from the floorplan. The 1.1 release run rebuilds 1.0 from an empty folder anyway.
+The 1.1 ECO stages clear the same dates in their own GDS and SPEF files
+(flow/eco_finish.tcl, flow/eco_route.tcl, flow/eco_sunny_rib.tcl). Since the design does
+not change, the 1.0 figures stand, but the 1.0 top database rebuilt with the ECO change
+carries the numbering by net name, not 8e9f57c5cc58a83c.
 
 What repeats and what cannot
 ----------------------------
