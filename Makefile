@@ -127,19 +127,21 @@ include flow/eco.mk
 include flow/detector_eco.mk
 include flow/eco_bench.mk
 include flow/eco_partition.mk
+include flow/eco_top.mk
 include flow/eco_formal.mk
 
 # OWN SIGN-OFF SCRIPTS
 include scripts/checks.mk
+include scripts/before_after.mk
 
 # HAND-OFF
 include flow/handoff.mk
 
-# SIGN-OFF
+# RELEASE 1.0 SIGN-OFF
 # Both levels to GDS, then the sign-off command at each level and the own checks. Every
 # part runs even when an earlier one fails, and the target fails if any did. Under
 # make -j 2 the partition's sign-off runs while the top is built.
-.PHONY: signoff signoff-rib_blanker signoff-sunny_rib
+.PHONY: signoff-1.0 signoff-rib_blanker signoff-sunny_rib
 signoff-rib_blanker: rib_blanker-views
 	@mkdir -p build/signoff
 	timeout 3h signoff run signoff/rib_blanker.toml -j 4 --out build/signoff/rib_blanker; echo $$? > build/signoff/status.rib_blanker
@@ -148,7 +150,43 @@ signoff-sunny_rib: sunny_rib-final
 	@mkdir -p build/signoff
 	timeout 3h signoff run signoff/sunny_rib.toml -j 4 --out build/signoff/sunny_rib; echo $$? > build/signoff/status.sunny_rib
 
-signoff: signoff-rib_blanker signoff-sunny_rib
+signoff-1.0: signoff-rib_blanker signoff-sunny_rib
 	$(MAKE) -k check-own; echo $$? > build/signoff/status.own
 	@cat build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
 	@! grep -qv '^0$$' build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
+
+# RELEASE 1.1 SIGN-OFF
+# 1.0 to GDS at both levels, the partition's ECO while the top's 1.0 database is built, then
+# the top's ECO stage. Each ECO configuration runs once: the partition's, then the top's,
+# which reads the partition's report, beside the own checks on the ECO databases. Every
+# sign-off part runs even when an earlier one fails, and the target fails if any did.
+# RELEASE=1 gives the release run (--release). Meant for make -j 3.
+RELEASE ?=
+SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release)
+ECO_SIGNOFF := build/signoff
+OWN_ECO_VARS := OWN_DIR=build/own_checks_eco OWN_RTL=build/eco/src/rtl OWN_VIEWS=build/eco/views \
+  OWN_DB_rib_blanker=build/eco/rib_blanker/final.odb OWN_DB_sunny_rib=build/eco/sunny_rib/final.odb \
+  OWN_NETLIST_rib_blanker=build/eco/rib_blanker/final.v OWN_NETLIST_sunny_rib=build/eco/sunny_rib/final.v \
+  OWN_CHAINS_rib_blanker=build/eco/rib_blanker/reports/stitch_chains.txt \
+  OWN_SIGNOFF_rib_blanker=$(ECO_SIGNOFF)/rib_blanker_eco OWN_SIGNOFF_sunny_rib=build/eco/sunny_rib/no_signoff_extraction \
+  OWN_FINAL_rib_blanker=build/eco/rib_blanker OWN_FINAL_sunny_rib=build/eco/sunny_rib
+
+.PHONY: signoff signoff-eco-rib_blanker signoff-eco-sunny_rib check-own-eco
+signoff-eco-rib_blanker: eco-rib_blanker-views eco-rib_blanker-frozen-check
+	@mkdir -p $(ECO_SIGNOFF)
+	timeout 3h signoff run signoff/rib_blanker_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/rib_blanker_eco; echo $$? > $(ECO_SIGNOFF)/status.rib_blanker_eco
+
+# The top's sign-off needs the partition's report, and starts once the partition's run ends.
+signoff-eco-sunny_rib: eco-sunny_rib-final signoff-eco-rib_blanker
+	@mkdir -p $(ECO_SIGNOFF)
+	timeout 3h signoff run signoff/sunny_rib_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/sunny_rib_eco; echo $$? > $(ECO_SIGNOFF)/status.sunny_rib_eco
+
+# The partition's extraction is sign-off's; the top's is the flow's, since the top's sign-off
+# runs at the same time.
+check-own-eco: eco-sunny_rib-final signoff-eco-rib_blanker
+	@mkdir -p $(ECO_SIGNOFF)
+	$(MAKE) -k check-own $(OWN_ECO_VARS); echo $$? > $(ECO_SIGNOFF)/status.own_eco
+
+signoff: signoff-eco-rib_blanker signoff-eco-sunny_rib check-own-eco
+	@cd $(ECO_SIGNOFF) && for part in rib_blanker_eco sunny_rib_eco own_eco; do echo "$$part: exit $$(cat status.$$part)"; done
+	@! grep -qv '^0$$' $(ECO_SIGNOFF)/status.rib_blanker_eco $(ECO_SIGNOFF)/status.sunny_rib_eco $(ECO_SIGNOFF)/status.own_eco

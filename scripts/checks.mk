@@ -15,10 +15,16 @@ OWN_CHAINS_rib_blanker ?= build/rib_blanker/reports/stitch_chains.txt
 OWN_CHAINS_sunny_rib ?= build/sunny_rib/reports/stitch_chains.txt
 OWN_CLOCK_TREE ?= 1
 OWN_VIEWS ?= build/views
+OWN_RTL ?= rtl
+# Where each level's sign-off run and flow results lie (release 1.1 points them at the ECO's)
+OWN_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker
+OWN_SIGNOFF_sunny_rib ?= build/signoff/sunny_rib
+OWN_FINAL_rib_blanker ?= build/rib_blanker
+OWN_FINAL_sunny_rib ?= build/sunny_rib
 
 # Sign-off's extraction for the corner where a run on the same database has left one, else
 # the flow's own.
-own_spef = $(or $(OWN_SPEF_$(1)),$$(spef=build/signoff/$(1)/parasitics/$$corner.spef; { [ -f $$spef ] && cmp -s build/signoff/$(1)/layout/final.odb $(OWN_DB_$(1)); } || spef=build/$(1)/final.spef; echo $$spef))
+own_spef = $(or $(OWN_SPEF_$(1)),$$(spef=$(OWN_SIGNOFF_$(1))/parasitics/$$corner.spef; { [ -f $$spef ] && cmp -s $(OWN_SIGNOFF_$(1))/layout/final.odb $(OWN_DB_$(1)); } || spef=$(OWN_FINAL_$(1))/final.spef; echo $$spef))
 
 FLAT_ENV = DESIGN=sunny_rib TOP_NETLIST=$(OWN_NETLIST_sunny_rib) PARTITION_NETLIST=$(OWN_NETLIST_rib_blanker) \
   TOP_SPEF=$(call own_spef,sunny_rib) PARTITION_SPEF=$(call own_spef,rib_blanker) \
@@ -96,4 +102,4 @@ check-scan-shift:
 
 # RESET FROM UNKNOWN STATE
 check-reset-x:
-	@timeout 60m bash scripts/reset_x.sh
+	@RTL_DIR=$(OWN_RTL) timeout 60m bash scripts/reset_x.sh

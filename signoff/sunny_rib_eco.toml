@@ -1,0 +1,109 @@
+include = "signoff/sunny_rib.limits.toml"
+design = "designs/sunny_rib_eco.json"
+
+# RELEASE 1.1
+# The top's RTL and layout are those of 1.0. Its database is the 1.0 one, re-timed on the
+# 1.1 partition's views by the top's ECO stage, and its GDS merges the 1.1 partition.
+[files]
+synth = "build/sunny_rib/1_synth.v"
+odb = "build/eco/sunny_rib/final.odb"
+gds = "build/eco/sunny_rib/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sunny_rib.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sunny_rib.shift.sdc"]
+
+# MACROS
+
+# The top is laid out on the partition's abstract from its placement, as in 1.0; the ECO
+# keeps the partition's pins and outline, so the abstract still stands. The timing views are
+# the 1.1 ones, written from the ECO'd partition, and the partition's own sign-off is the
+# ECO configuration's run.
+[[macro]]
+name = "rib_blanker"
+lef = "build/rib_blanker/rib_blanker.lef"
+gds = "build/eco/rib_blanker/final.gds"
+lib = { SS = "build/eco/views/rib_blanker/rib_blanker_SS.lib", TT = "build/eco/views/rib_blanker/rib_blanker_TT.lib", FF = "build/eco/views/rib_blanker/rib_blanker_FF.lib" }
+report = "build/signoff/rib_blanker_eco/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tb/models/fakeram_256x128.v"]
+
+# Memories inside the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/models/fakeregfile_64x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties the top's scan outputs low"
+
+# CROSSINGS
+# Flops keep the names of their RTL registers, with a suffix.
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins, each synchronised in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.port_state*", "u_reg_block.ack_level*"]
+modes = ["func"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.hold_*", "u_reg_block.core_rdata*"]
+modes = ["func"]
+reason = "held command and read data, stable from before the synchronised request or acknowledge that enables their capture"
+
+# The partitions are hardened blocks, so their own sign-off checks the synchronisers behind
+# these pins, and the scan ports carry nothing in func mode.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_blanker*.rx_rst_n"]
+modes = ["func"]
+reason = "each link reset goes straight to its partition, which synchronises it on its rx_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_blanker*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs are held by the tester in func mode and only shift mode reads them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_blanker*.scan_out", "u_cfg_reset.u_sync.q_reg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chains' last registers drive scan outputs that carry nothing in func mode and are read only by the tester in shift mode"
+
+# POWER
+
+[power]
+workload = "case=workload"
+
+# FROZEN
+# Release 1.1 changes nothing at the top: its cells, wires, pins and outline are those of
+# the 1.0 database, and only the partition inside it is new.
+[frozen]
+start = "build/sunny_rib/final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the 1.1 threshold change lies inside the partition; the top keeps its 1.0 layout and is only re-timed on the new views"
