@@ -6,7 +6,7 @@ Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the 
 Hand-off views
 --------------
 
-We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or writes every file from the final routed databases into ``build/handoff/<level>``, reads the partition's views back, times the top on them and flat, and checks the constraints against the project's. It runs no stage, so it must follow the last stage runs, and it fails if a file is missing or a check fails. ``HANDOFF_FINAL_rib_blanker`` and ``HANDOFF_FINAL_sunny_rib`` point it at other final databases, such as those of the release 1.1 ECO (``build/eco/rib_blanker`` and ``build/eco/sunny_rib``), and ``HANDOFF_SIGNOFF`` at the sign-off run whose extraction it takes. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
+We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or writes every file from the final routed databases into ``build/handoff/<level>``, reads the partition's views back, times the top on them and flat, and checks the constraints against the project's. It runs no stage, so it must follow the last stage runs, and it fails if a file is missing or a check fails. By default it reads the release 1.1 databases (``build/eco/rib_blanker`` and ``build/eco/sunny_rib``) and takes the extraction of their sign-off runs (``build/signoff/rib_blanker_eco`` and ``build/signoff/sunny_rib_eco``). ``HANDOFF_FINAL_<level>`` and ``HANDOFF_SIGNOFF_<level>`` point it at other databases and runs, such as those of release 1.0. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
 
 .. list-table::
    :header-rows: 1

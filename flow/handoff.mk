@@ -7,9 +7,12 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_OPENROAD := timeout 30m openroad -exit -no_init -threads 4
 HANDOFF_STA := timeout 60m sta -no_init -no_splash -threads 4 -exit
-HANDOFF_FINAL_rib_blanker ?= build/rib_blanker
-HANDOFF_FINAL_sunny_rib ?= build/sunny_rib
-HANDOFF_SIGNOFF ?= build/signoff
+# Release 1.1 by default: the ECO databases and their sign-off runs. For release 1.0, set
+# HANDOFF_FINAL_<level>=build/<level> and HANDOFF_SIGNOFF_<level>=build/signoff/<level>.
+HANDOFF_FINAL_rib_blanker ?= build/eco/rib_blanker
+HANDOFF_FINAL_sunny_rib ?= build/eco/sunny_rib
+HANDOFF_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker_eco
+HANDOFF_SIGNOFF_sunny_rib ?= build/signoff/sunny_rib_eco
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -66,8 +69,8 @@ handoff-rib_blanker handoff-sunny_rib: handoff-%:
 	}; \
 	take $$final/final.gds $*.gds; \
 	take $$final/final.v $*.v; \
-	extraction=$(HANDOFF_SIGNOFF)/$*/parasitics; \
-	if cmp -s $(HANDOFF_SIGNOFF)/$*/layout/final.odb $$final/final.odb && [ -f $$extraction/SS.spef ] \
+	extraction=$(HANDOFF_SIGNOFF_$*)/parasitics; \
+	if cmp -s $(HANDOFF_SIGNOFF_$*)/layout/final.odb $$final/final.odb && [ -f $$extraction/SS.spef ] \
 	    && [ -f $$extraction/TT.spef ] && [ -f $$extraction/FF.spef ]; then \
 	  for corner in $(HANDOFF_CORNERS); do take $$extraction/$$corner.spef $*_$$corner.spef; done; \
 	  source="$*_SS.spef, $*_TT.spef and $*_FF.spef are sign-off's extraction of each corner"; \

@@ -20,7 +20,7 @@ Word 6976 is instant 872, 128 instants before the 20 dB burst starts, so 1.0 fla
 
 The re-encoded cases differ from 1.0's only in the ``THRESH`` write and its read-back: ``cfg`` writes 0x00404038 for 0x00404030 and ``workload`` 0x00004858 for 0x000060C0. Every other file is identical, so their outputs equal 1.0's. ``make eco-cases-check`` regenerates the 28 case patches and compares them with the committed ones.
 
-Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each):
+Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each, 17 mutants on the corrected RTL, ``eco-mutants: PASS``):
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,10 @@ Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each):
      - caught by all five runs
    * - exponent bit 3 stuck at 0, mantissa bit 0 or 3 dropped, mantissa from field 1
      - caught by ``thresholds`` and ``uplink`` or ``cfg``
+   * - exponent bit 1 stuck at 0 in the stage-5 register
+     - caught by ``thresholds``, ``uplink`` and ``cfg``
+   * - exponent taken at stage 5, all bits or bit 2 alone
+     - survive the bench, which writes ``THRESH`` with no sample in flight; both fail the compare proof in ``make eco-formal-negative``
    * - product bit 36 dropped
      - survives, and is equivalent: a floor reached from the ports is at most 2^31, so the product stays below 31 x 2^31 < 2^36
 
@@ -40,7 +44,7 @@ The tie-mask mutant survived the first round, because a tie needs an odd product
 
 ``make eco-formal`` runs two proofs (sby prove with yices, k-induction, 5 minutes 26 s on three solver processes in a later run on the same sources). The first sets the 1.1 detector against the released one at NUM_LENGTHS 1. The 1.1 copy gets the code {e, m}, and the 1.0 copy gets T = (16 + m) 2^(e - 2) for e from 0 to 5 (the 76 exactly mapped codes). Every output is equal in every cycle from any pair of matching states, all-zero included. It runs once per exponent, 54 to 175 s each. The second proves, for all 256 codes and every floor and average, that the active flag equals 64 A' > (16 + m) 2^e F, at NUM_LENGTHS 1 and 3. ``make eco-formal-negative`` passes only when four wrong versions fail: 48 paired with the code of 50, ``>=`` for ``>``, no tie bit, and a 36-bit product. Not proved: equality with 1.0 at NUM_LENGTHS 3 (three of six exponent rotations did not finish within an hour), scan, and the clock gate cell.
 
-The proofs found a fault of the 1.1 RTL. The detector reads the mantissa at stage 4 and the exponent at stage 6, so a sample between those stages during a ``THRESH`` write uses the old mantissa with the new exponent. Writing 0x50 (8 times) over 0x4F (7.75 times) gives 15.5 times for up to two pairs, a threshold that is neither setting and that the model cannot give. A check that reads the whole code at stage 4 fails on the 1.1 RTL. The fix (the exponent taken at stage 4 and carried to stage 6) adds flops to the patch and is open.
+The proofs found a fault of the first 1.1 RTL. The detector read the mantissa at stage 4 and the exponent at stage 6, so a sample between those stages during a ``THRESH`` write used the old mantissa with the new exponent. Writing 0x50 (8 times) over 0x4F (7.75 times) gave 15.5 times for up to two pairs, a threshold that is neither setting and that the model cannot give. The RTL now registers the exponent at stage 5 beside ``F * m`` and carries it to stage 6 (commit 4b7cc93). The compare proof no longer leaves out samples that meet a write: ``THRESH`` may change on any cycle, and the active flag must follow the whole code that the sample read at stage 4. Both proofs pass on the corrected RTL (equality 59 to 163 s per exponent, compare 2 s at NUM_LENGTHS 1 and 173 s at 3). ``make eco-formal-negative`` now has seven wrong versions, and every one fails: the four above, the first draft (exponent read at stage 6), and two mutants that take all or one bit of the exponent at stage 5. The bench cannot see those two, because no case writes ``THRESH`` while a sample is in flight, so ``scripts/eco_mutants.sh`` lists them as left to the proof. Its other 15 mutants, with a stuck exponent bit at stage 5 added, give the verdicts in the table above. ``make eco-bench`` passes 12 of 12 on the corrected RTL.
 
 Layout
 ------

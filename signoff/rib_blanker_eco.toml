@@ -1,4 +1,4 @@
-include = "signoff/rib_blanker.limits.toml"
+include = ["signoff/rib_blanker.limits.toml", "signoff/rib_blanker_eco.frozen.toml"]
 design = "designs/rib_blanker_eco.json"
 
 [files]
@@ -143,9 +143,10 @@ reason = "bit 5 of the floor's exponent in the record; the floor is at most 32 b
 
 # FROZEN
 # Release 1.1 is a patch of the signed-off 1.0 layout. The cells that the patch removed are
-# listed in signoff/rib_blanker_eco.frozen.toml, which flow/eco_frozen.py writes from the
-# stage's cell record.
+# the except list in signoff/rib_blanker_eco.frozen.toml, which flow/eco_frozen.py writes
+# from the stage's cell record (make eco-rib_blanker-frozen). make signoff checks that the
+# list written from its own build equals the committed one.
 [frozen]
 start = "build/rib_blanker/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the 1.1 threshold patch removes the detector's product_high5 registers, product6 bits 37 to 39 and the 1.0 stage-6 and stage-7 logic, with the buffers and delay cells that only they loaded; every other 1.0 cell keeps its place"
+reason = "the 1.1 threshold patch removes the detector's product_high5 registers, product6 bits 37 to 39 and the 1.0 stage-6 and stage-7 logic, with the buffers and delay cells that only they loaded, and adds the exponent registers and the new compare; every other 1.0 cell keeps its place"
