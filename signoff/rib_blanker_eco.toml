@@ -126,7 +126,7 @@ reason = "the rx_clk scan chain's last register drives scan_out[3], which carrie
 # POWER
 
 [power]
-workload = "case=workload"
+workload = "case_root=cases,case=workload"
 
 # STRUCTURE
 

@@ -98,7 +98,7 @@ reason = "the chains' last registers drive scan outputs that carry nothing in fu
 # POWER
 
 [power]
-workload = "case=workload"
+workload = "case_root=cases,case=workload"
 
 # FROZEN
 # Release 1.1 changes nothing at the top: its cells, wires, pins and outline are those of
