@@ -160,9 +160,11 @@ signoff-1.0: signoff-rib_blanker signoff-sunny_rib
 # the top's ECO stage. Each ECO configuration runs once: the partition's, then the top's,
 # which reads the partition's report, beside the own checks on the ECO databases. Every
 # sign-off part runs even when an earlier one fails, and the target fails if any did.
-# RELEASE=1 gives the release run (--release). Meant for make -j 3.
+# RELEASE=1 gives the release run (--release). RECORD=1 writes the runs' figures to
+# runs/signoff.csv, which sign-off's record check compares later runs with. Meant for make -j 3.
 RELEASE ?=
-SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release)
+RECORD ?=
+SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release) $(if $(filter 1 yes,$(RECORD)),--record)
 ECO_SIGNOFF := build/signoff
 OWN_ECO_VARS := OWN_DIR=build/own_checks_eco OWN_RTL=build/eco/src/rtl OWN_VIEWS=build/eco/views \
   OWN_DB_rib_blanker=build/eco/rib_blanker/final.odb OWN_DB_sunny_rib=build/eco/sunny_rib/final.odb \

@@ -18,6 +18,25 @@ rib_blanker,setup_slack_ns,0.008562
 rib_blanker,synth_cells,45728
 rib_blanker,timed_endpoints,37314
 rib_blanker,wire_length_um,280890
+rib_blanker_eco,bench_delay_max_samples,257.291
+rib_blanker_eco,bench_delay_min_samples,257.059
+rib_blanker_eco,bench_factor_latency_cycles,568
+rib_blanker_eco,bench_llr_latency_cycles,5
+rib_blanker_eco,bench_llr_per_cycle,16
+rib_blanker_eco,bench_samples_per_cycle,2
+rib_blanker_eco,cell_area_um2,7170.3
+rib_blanker_eco,core_area_um2,19889.5
+rib_blanker_eco,die_area_um2,21177.2
+rib_blanker_eco,excepted_endpoints,56
+rib_blanker_eco,exceptions,15
+rib_blanker_eco,hold_slack_ns,0.002139
+rib_blanker_eco,max_delays_ns,2.9755
+rib_blanker_eco,period_ns,0.941
+rib_blanker_eco,power_mw,63.6149
+rib_blanker_eco,setup_slack_ns,0.010682
+rib_blanker_eco,synth_cells,45272
+rib_blanker_eco,timed_endpoints,37098
+rib_blanker_eco,wire_length_um,287984
 sunny_rib,bench_delay_max_samples,257.291
 sunny_rib,bench_delay_min_samples,257.059
 sunny_rib,bench_factor_latency_cycles,568

@@ -102,8 +102,10 @@ workload = "case_root=cases,case=workload"
 
 # FROZEN
 # Release 1.1 changes nothing at the top: its cells, wires, pins and outline are those of
-# the 1.0 database, and only the partition inside it is new.
+# the 1.0 database, and only the partition inside it is new. The ECO stage copies the 1.0
+# database unchanged, which sign-off refuses as a start, so the start is the DEF that the
+# 1.0 finish stage wrote from that database.
 [frozen]
-start = "build/sunny_rib/final.odb"
+start = "build/sunny_rib/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the 1.1 threshold change lies inside the partition; the top keeps its 1.0 layout and is only re-timed on the new views"
