@@ -49,9 +49,71 @@ The proofs found a fault of the first 1.1 RTL. The detector read the mantissa at
 Layout
 ------
 
-The partition's ECO stage (``flow/eco_partition.mk``) starts from the 1.0 final database. Synthesis of the patched RTL gives 45,305 cells against 45,785, the detector 10,833 against 11,321 (1,568.8 against 1,650 um2). The patch compares the two netlists by register: 78 registers go (``product_high5`` and three bits of ``product6`` per antenna), 16 come in because 1.0's synthesis had merged them, 84 register inputs change, and 1,293 gates are copied in. Placement moved no 1.0 cell. Hold repair on the new paths left shift hold at 2.0 ps at FF before routing, and setup at SS stayed at 22.9 ps on the flow's extraction.
+The partition's ECO stage (``flow/eco_partition.mk``) starts from the 1.0 final database. Synthesis of the corrected RTL gives 45,272 cells against 45,728 (sign-off's count), the detector (with its power unit) 15,315 against 15,779 (10,857 against 11,321 in the detector's own logic). The patch compares the two netlists by register: 78 registers go (``product_high5`` and three bits of ``product6`` per antenna) and 24 come in. Of those, 16 are ``product6`` and ``product_low5`` bits that 1.0's synthesis had merged, and 8 are the exponent registers of stages 5 and 6, which synthesis shares between the two antennas and the stage places beside ``product_low5`` and ``product6``. 92 register inputs change and 1,293 gates are copied in. Placement moved no 1.0 cell. Before repair the new paths held setup with at least 297 ps at SS and missed hold by 5.1 ps at FF; after hold repair on the ECO's cells alone func hold read 2.0 ps at FF and setup stayed at 22.9 ps on the flow's extraction.
 
-The first routing run rerouted 1,805 nets. Detailed routing started from 3,372 violations and ended at 0 after seven iterations, in 56 minutes: the router works over the whole die however few nets changed. After extraction shift mode read 11.2 ps hold at SS and 3.0 ps at FF. Fill, GDS, views and the ECO's sign-off have not run yet, and a second routing run from an edited patch stage was in progress when this record was written.
+Routing rerouted 1,817 nets in 53 minutes (3,201 s for the stage). Detailed routing started from 3,055 violations and ended at 0 after five iterations, because the router works over the whole die however few nets changed. The finish stage took 179 s and the views, one session a corner with ``flow/views_1_1.tcl``, 545 s.
+
+Sign-off of the partition's ECO configuration, in the working checkout at commit 5ca6fe5 with the power workload corrected in the next commit (``make -j 3 signoff RECORD=1``, build/signoff/rib_blanker_eco):
+
+::
+
+   PASS  frozen       5 of 5 items passed, 152 s
+           note: placement: frozen.except allows 1754 changes
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed, 1521 s
+   PASS  gatesim      24 of 24 items passed, 1272 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rib_blanker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 1.0
+     - 1.1
+   * - cells added, removed, resized, moved
+     - 
+     - 1,321, 1,754, 0, 0
+   * - nets rerouted
+     - 
+     - 3,948
+   * - cell area
+     - 7,253.2 um2
+     - 7,170.3 um2
+   * - worst setup, func, SS
+     - 8.6 ps
+     - 10.7 ps
+   * - worst hold, func, SS / FF
+     - 1.4 / 3.1 ps
+     - 2.1 / 3.0 ps
+   * - worst hold, shift, FF
+     - 3.1 ps
+     - 3.0 ps
+   * - wire length
+     - 280,890 um
+     - 287,984 um
+   * - power (workload)
+     - 63.54 mW
+     - 63.61 mW
+   * - static IR drop
+     - 0.33%
+     - 0.34%
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+Sign-off counts 3,948 nets whose wires differ, against the 1,817 that the stage routed again, because detailed routing moved wires of untouched nets to clear its violations. That is also why wire length grows by 2.5% (M4 to M6 by 2,100 to 3,200 um each) while the logic shrinks, and wire capacitance by 3.9%. The worst setup path is an unchanged 1.0 path, and its 2.1 ps gain and the hold changes of under 1 ps come from the rerouted neighbours.
+
+The top's ECO stage times the 1.0 top on the new views, one session a mode, and writes nothing new but the GDS:
+
+::
+
+   func SS setup 7.1 hold 13.7 ps
+   func FF setup 199.4 hold 1.9 ps
+   shift SS setup 4242.4 hold 15.6 ps
+   shift FF setup 4611.9 hold 1.9 ps
+
+Given the 1.0 partition's GDS in place of the new one, the same stage writes the 1.0 top GDS byte for byte once its dates are cleared (c860d1b8fa77fdcf), so the merge is the 1.0 finish stage's.
 
 Open
 ----
