@@ -219,7 +219,7 @@ The 1.1 threshold encoding was read against the requirements in the same way, wh
      - serious
      - Equality with 1.0 is claimed only for the 76 exactly mapped codes, each 1.0 value ``T`` against its 1.1 code. Every other code is held to the exact compare.
      - the formal equivalence proof over the 76 exactly mapped codes (``make eco-formal``, one run per exponent)
-     - passes at NUM_LENGTHS 1; not proved at NUM_LENGTHS 3
+     - passes at NUM_LENGTHS 1 on the corrected RTL (exponent taken at stage 4 and carried to stage 6); not proved at NUM_LENGTHS 3
    * - R21
      - Pulses added to a continuous uplink burst at a level chosen against the noise are judged against a floor that has already followed the burst. A pulse meant to sit above the threshold can then fall below it, and the case checks a different margin than intended.
      - serious
@@ -237,7 +237,7 @@ The 1.1 threshold encoding was read against the requirements in the same way, wh
      - serious
      - ``make signoff`` runs each ECO configuration once, and no level is signed off twice as a whole run.
      - the release run's ``make signoff``
-     - open
+     - fixed in the targets (``make signoff`` runs ``rib_blanker_eco`` and ``sunny_rib_eco`` once each, ``make signoff-1.0`` the 1.0 configurations); open until the 1.1 release run has run them
    * - R24
      - In 1.0 the largest threshold is 15.9 times the floor, so a wideband signal more than 12 dB above the noise is always flagged. At any setting ``t`` the floor follows a continuous burst, and nothing is detected once it reaches ``2^31 / t``.
      - minor

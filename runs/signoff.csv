@@ -56,3 +56,22 @@ sunny_rib,setup_slack_ns,0.007924
 sunny_rib,synth_cells,42639
 sunny_rib,timed_endpoints,29179
 sunny_rib,wire_length_um,329480
+sunny_rib_eco,bench_delay_max_samples,257.291
+sunny_rib_eco,bench_delay_min_samples,257.059
+sunny_rib_eco,bench_factor_latency_cycles,568
+sunny_rib_eco,bench_llr_latency_cycles,5
+sunny_rib_eco,bench_llr_per_cycle,16
+sunny_rib_eco,bench_samples_per_cycle,2
+sunny_rib_eco,cell_area_um2,6662.23
+sunny_rib_eco,core_area_um2,146966
+sunny_rib_eco,die_area_um2,150391
+sunny_rib_eco,excepted_endpoints,447
+sunny_rib_eco,exceptions,23
+sunny_rib_eco,hold_slack_ns,0.00195
+sunny_rib_eco,max_delays_ns,12.9755
+sunny_rib_eco,period_ns,0.941
+sunny_rib_eco,power_mw,275.986
+sunny_rib_eco,setup_slack_ns,0.007924
+sunny_rib_eco,synth_cells,42639
+sunny_rib_eco,timed_endpoints,29179
+sunny_rib_eco,wire_length_um,329480
