@@ -1,5 +1,5 @@
-Release 1.1: threshold ECO, first runs
-=====================================
+Release 1.1: threshold ECO, runs before the release run
+=======================================================
 
 Release 1.1 changes the ``THRESH`` encoding to an exponent and a mantissa, so that a threshold reaches 15,872 times the floor (specification, Detection threshold). The released RTL and the scripts that build 1.0 are unchanged. The RTL and test changes are patches under eco/ that ``make eco-src`` applies to a copy in build/eco/src. These runs were made in the working checkout on the 1.0 databases of the release run (runs/release_1_0.rst, hashes equal). None of them is a release run, and 1.1 is not signed off.
 
@@ -115,11 +115,37 @@ The top's ECO stage times the 1.0 top on the new views, one session a mode, and 
 
 Given the 1.0 partition's GDS in place of the new one, the same stage writes the 1.0 top GDS byte for byte once its dates are cleared (c860d1b8fa77fdcf), so the merge is the 1.0 finish stage's.
 
+The top's ECO configuration (``signoff run signoff/sunny_rib_eco.toml --record``, build/signoff/sunny_rib_eco, commit 5fed53f) compares the top with the DEF that the 1.0 finish stage wrote, since sign-off refuses a start that is the final file itself, and the ECO copies the 1.0 database unchanged:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 268 s
+   PASS  slack        36 of 36 items passed, 1394 s
+   PASS  drc          3 of 3 items passed, 5215 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sunny_rib_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its worst slacks are those of 1.0, setup 7.9 ps at SS and hold 1.95 ps at FF, on paths inside the top. The flow stage's own timing in one session with two corners read 7.1 ps for setup.
+
+Every own check passed on the ECO databases (``make check-own`` with the ECO's inputs, 19 results, build/own_checks_eco). ``make handoff`` on the ECO databases passed: the 1.1 views read no pin more than 1.2 ps better than flat timing, and the plain SDC gives the project's slacks at every corner and mode.
+
+Before and after
+----------------
+
+runs/before_after_1_1.rst holds the whole table (``make before-after``, written by ``scripts/before_after.py`` from the runs above and the 1.0 release run). The figures that move by more than 2% or 5 ps:
+
+- Synthesis cells of the detector, -2.9%: the second 36-bit partial product is gone.
+- Partition shift setup at SS, -10.2 ps: the same path as in 1.0 (``rx_valid`` to ``u_fifo.side_kind[14][0]_reg``), with 4.6 ns to spare. The router moved wires of untouched nets, 3,948 in all.
+- Partition wire length, +2.5%, and static IR drop, +2.5% (0.06 mV): the same rerouting.
+- The top's shift setup at SS, -64.0 ps: the worst path enters ``u_blanker2`` at ``rx_valid``, whose arc the 1.0 views read about 57 ps better than flat timing. The 1.1 views measure it from the rx reference register with the derates.
+- Flat shift setup at SS, -7.0 ps, with 4.56 ns to spare.
+- Stage times: 1.1 synthesis 100 s against 68 s and the partition's finish 179 s against 120 s, both run while the proofs and the bench were busy, the views 545 s against 76 s, because ``flow/views_1_1.tcl`` measures every arc again. The top's only 1.1 stage, which writes the GDS, took 170 s. The summed check times of sign-off grew by 16%, with ``make handoff`` running beside the top's run.
+
+Flat hold in shift mode at FF fell from 1.9 to 0.4 ps (not marked, since it moved by 1.5 ps). The worst path is the receive FIFO's Gray pointer into its core_clk synchroniser in ``u_blanker3`` (``u_fifo.write_gray[2]_reg`` to ``u_fifo.u_write_gray_sync.meta[2]_reg``), which shift mode times on one clock. Each partition's own sign-off holds it with 3.0 ps at FF. The margin is thin, and it is listed as a weakness. Hold buffers stay at 2.24% of the partition's cell area and 2.39% of the top's, against 8% and 10%.
+
 Open
 ----
 
-- The mixed threshold for up to two pairs during a ``THRESH`` write (see Function), and equality with 1.0 at NUM_LENGTHS 3.
-- The partition's fill, GDS and views, the ``[frozen]`` exception list, and the whole ECO sign-off at the partition.
-- The top's re-timing on the 1.1 views, its GDS with the 1.1 partition and its ECO sign-off.
-- The hand-off corrections: views no more than 2 ps more optimistic than flat timing, plain SDC, the stale integration text, and the reproduction of 1.0's top database and GDS files.
-- The release target structure (``make signoff`` running the ECO configurations, the 1.0 sign-off under its own target) and the 1.1 release run.
+- The 1.1 release run from a clean checkout with ``RELEASE=1``, and the hand-off and before-and-after table of that run. The runs above were made in the working checkout on the 1.0 databases of the 1.0 release run, which now rebuild with the reproduction fixes.
+- Equality with 1.0 at NUM_LENGTHS 3.
+- Flat shift hold of 0.4 ps at FF on the receive FIFO's Gray pointer (above).
