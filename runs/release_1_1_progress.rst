@@ -147,5 +147,5 @@ Open
 ----
 
 - The 1.1 release run from a clean checkout with ``RELEASE=1``, and the hand-off and before-and-after table of that run. The runs above were made in the working checkout on the 1.0 databases of the 1.0 release run, which now rebuild with the reproduction fixes.
-- Equality with 1.0 at NUM_LENGTHS 3.
+- Equality with 1.0 at NUM_LENGTHS 3. A run of the six exponent rotations on the corrected RTL (six solver processes, 75 minutes allowed, the set that ``make eco-formal-lengths3`` now runs with 90 minutes) proved four: exponents 0, 1, 4 and 5, after 13, 48, 23 and 11 minutes. Exponents 2 and 3 were not decided in the time, so equality at NUM_LENGTHS 3 is not proved.
 - Flat shift hold of 0.4 ps at FF on the receive FIFO's Gray pointer (above).

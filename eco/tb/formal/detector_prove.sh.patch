@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_prove.sh
-@@ -0,0 +1,91 @@
+@@ -0,0 +1,105 @@
 +#!/usr/bin/env bash
 +set -uo pipefail
 +released=$(realpath "$1")
@@ -14,6 +14,14 @@
 +python3 "$here/detector_prepare.py" "$released" "$eco" "$out" || exit 1
 +cp "$here/detector_equiv.sv" "$here/detector_compare.sv" "$out/" || exit 1
 +
++# Equality at NUM_LENGTHS 3 takes 11 minutes to over an hour an exponent, so it is a set of its own.
++solver_seconds=1800
++processes=3
++if [ "$set" = lengths3 ]; then
++  solver_seconds=5400
++  processes=6
++fi
++
 +# PROOF CONFIGURATIONS
 +# name, expected result, mode, depth, top, detector file, parameters
 +case $set in
@@ -24,6 +32,12 @@
 +    done
 +    configs+=("compare_lengths1 PASS prove 6 detector_compare rib_detector_eco.sv -G NUM_LENGTHS=1"
 +              "compare_lengths3 PASS prove 6 detector_compare rib_detector_eco.sv -G NUM_LENGTHS=3")
++    ;;
++  lengths3)
++    configs=()
++    for exponent in 0 1 2 3 4 5; do
++      configs+=("equiv_lengths3_e$exponent PASS prove 1 detector_equiv rib_detector_eco.sv -G EXPONENT=$exponent -G NUM_LENGTHS=3")
++    done
 +    ;;
 +  wrong)
 +    configs=("equiv_wrong_map FAIL bmc 6 detector_equiv rib_detector_eco.sv -G EXPONENT=3 -G WRONG_MAP=1"
@@ -52,7 +66,7 @@
 +    echo "$name: mode $mode"
 +    echo "$name: depth $depth"
 +  done
-+  echo "timeout 1800"
++  echo "timeout $solver_seconds"
 +  echo
 +  echo "[engines]"
 +  echo "smtbmc yices"
@@ -71,7 +85,7 @@
 +# RUNS
 +# Three solver processes at a time. The sby time-out counts from the start of the whole set,
 +# not of each proof. A proof passes only on the result it is expected to give.
-+(cd "$out" && timeout 2400 sby -j 3 -f detector.sby > detector.log 2>&1)
++(cd "$out" && timeout $(( solver_seconds + 600 )) sby -j $processes -f detector.sby > detector.log 2>&1)
 +status=0
 +for config in "${configs[@]}"; do
 +  read -r name want rest <<< "$config"
