@@ -218,8 +218,8 @@ The 1.1 threshold encoding was read against the requirements in the same way, wh
      - A proof that the 1.1 detector equals the 1.0 detector fails for every code but 0x40, since the same field value means another threshold. A proof at the reset value alone leaves the other 75 codes with a 1.0 equivalent unproven.
      - serious
      - Equality with 1.0 is claimed only for the 76 exactly mapped codes, each 1.0 value ``T`` against its 1.1 code. Every other code is held to the exact compare.
-     - the formal equivalence proof over the 76 exactly mapped codes (``make eco-formal``, one run per exponent)
-     - passes at NUM_LENGTHS 1 on the corrected RTL (exponent taken at stage 4 and carried to stage 6); not proved at NUM_LENGTHS 3
+     - the formal equivalence proof over the 76 exactly mapped codes (``make eco-formal``, one induction per exponent at NUM_LENGTHS 1 and one check per exponent and relation group at NUM_LENGTHS 3)
+     - passes at NUM_LENGTHS 1 and 3 on the corrected RTL (exponent taken at stage 4 and carried to stage 6)
    * - R21
      - Pulses added to a continuous uplink burst at a level chosen against the noise are judged against a floor that has already followed the burst. A pulse meant to sit above the threshold can then fall below it, and the case checks a different margin than intended.
      - serious

@@ -1,10 +1,9 @@
 # RELEASE 1.1 DETECTOR PROOFS
-# Equality with 1.0 over the 76 codes that have a 1.0 value, one run per exponent, and the
+# Equality with 1.0 over the 76 codes that have a 1.0 value at NUM_LENGTHS 1 and 3, and the
 # exact compare for every code at NUM_LENGTHS 1 and 3, with THRESH free to change on any
 # cycle. eco-formal-negative runs the wrong versions and passes only when every one of them
-# fails. Each of those sets keeps three solver processes busy, so the targets are meant to
-# run one after the other. eco-formal-lengths3 proves equality at NUM_LENGTHS 3 on six
-# processes, in up to 90 minutes.
+# fails. Each set keeps three solver processes busy, so the targets are meant to run one
+# after the other. eco-formal-lengths3 runs the NUM_LENGTHS 3 equality alone.
 ECO_FORMAL_DIR := build/eco/formal
 
 .PHONY: eco-formal eco-formal-negative eco-formal-lengths3

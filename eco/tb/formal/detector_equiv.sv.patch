@@ -1,11 +1,12 @@
 --- /dev/null
 +++ b/tb/formal/detector_equiv.sv
-@@ -0,0 +1,169 @@
+@@ -0,0 +1,175 @@
 +// The 1.1 detector against the released one, for THRESH codes with an exact 1.0 value.
 +module detector_equiv #(
 +  parameter int NUM_LENGTHS = 1,
 +  parameter int EXPONENT = 0,       // field k takes exponent (EXPONENT + k) mod 6
-+  parameter bit WRONG_MAP = 0       // give 48 the code of 50
++  parameter bit WRONG_MAP = 0,      // give 48 the code of 50
++  parameter int GROUP = -1          // relations asserted, -1 for all
 +) (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -80,7 +81,7 @@
 +
 +  // OUTPUTS
 +  always_comb begin
-+    if (started) begin
++    if (started && GROUP <= 0) begin
 +      assert (eco_valid == released_valid);
 +      assert (eco_index == released_index);
 +      assert (eco_active == released_active);
@@ -93,64 +94,69 @@
 +  // Matching states hold the same value in every register that both copies have, and
 +  // products of the same threshold and floor: 4 times the 1.0 product equals the 1.1 product
 +  // shifted left by e. Each relation is assumed in the first cycle and proved after it.
-+`define HOLDS(relation) if (!started) assume (relation); else assert (relation);
-+`define SAME(path) `HOLDS(u_eco.path == u_released.path)
++  // At NUM_LENGTHS 3 the solver does not finish all relations in one run, so GROUP asserts
++  // one group of them and a two-cycle check from started = 0 proves that group from all.
++  // Groups: 0 the shared registers and the outputs, 1 + a one antenna's registers, and
++  // 3 + a NUM_LENGTHS + k one field's products and exponents.
++`define HOLDS(group, relation) \
++  if (!started) assume (relation); else if (GROUP < 0 || GROUP == (group)) assert (relation);
++`define SAME(group, path) `HOLDS(group, u_eco.path == u_released.path)
 +
 +  always_comb begin
-+    `SAME(restart_instant)
-+    `SAME(valid_pipe)
-+    `SAME(index_pipe)
-+    `SAME(fill_pipe)
-+    `SAME(clear_pipe)
-+    `SAME(read_select)
-+    `SAME(active)
-+    `SAME(u_power.square)
-+    `SAME(u_power.power0)
-+    `SAME(u_power.power1)
++    `SAME(0, restart_instant)
++    `SAME(0, valid_pipe)
++    `SAME(0, index_pipe)
++    `SAME(0, fill_pipe)
++    `SAME(0, clear_pipe)
++    `SAME(0, read_select)
++    `SAME(0, active)
++    `SAME(0, u_power.square)
++    `SAME(0, u_power.power0)
++    `SAME(0, u_power.power1)
 +  end
 +
 +  for (genvar c = 0; c < 4; c++) begin : g_component
 +    always_comb begin
-+      `SAME(u_power.g_component[c].base)
-+      `SAME(u_power.g_component[c].mixed_reg)
++      `SAME(0, u_power.g_component[c].base)
++      `SAME(0, u_power.g_component[c].mixed_reg)
 +    end
 +  end
 +
 +  for (genvar a = 0; a < 2; a++) begin : g_antenna
 +    always_comb begin
-+      `SAME(g_antenna[a].chain_average)
-+      `SAME(g_antenna[a].chain_floor)
-+      `SAME(g_antenna[a].chain_count)
-+      `SAME(g_antenna[a].average3)
-+      `SAME(g_antenna[a].floor3)
-+      `SAME(g_antenna[a].count3)
-+      `SAME(g_antenna[a].difference4)
-+      `SAME(g_antenna[a].average4)
-+      `SAME(g_antenna[a].floor4)
-+      `SAME(g_antenna[a].count4)
-+      `SAME(g_antenna[a].settling4)
-+      `SAME(g_antenna[a].step5)
-+      `SAME(g_antenna[a].average5)
-+      `SAME(g_antenna[a].floor5)
-+      `SAME(g_antenna[a].count5)
-+      `SAME(g_antenna[a].settling5)
-+      `SAME(g_antenna[a].average6)
-+      `SAME(g_antenna[a].floor6)
-+      `SAME(g_antenna[a].count6)
-+      `SAME(g_antenna[a].settling6)
-+      `SAME(g_antenna[a].exceed7)
-+      `SAME(g_antenna[a].average7)
-+      `SAME(g_antenna[a].gap7)
-+      `SAME(g_antenna[a].below7)
-+      `SAME(g_antenna[a].floor7)
-+      `SAME(g_antenna[a].count7)
-+      `SAME(g_antenna[a].settling7)
-+      `SAME(g_antenna[a].average8)
-+      `SAME(g_antenna[a].rise8)
-+      `SAME(g_antenna[a].follow8)
-+      `SAME(g_antenna[a].active8)
-+      `SAME(g_antenna[a].floor8)
-+      `SAME(g_antenna[a].count8)
++      `SAME(1 + a, g_antenna[a].chain_average)
++      `SAME(1 + a, g_antenna[a].chain_floor)
++      `SAME(1 + a, g_antenna[a].chain_count)
++      `SAME(1 + a, g_antenna[a].average3)
++      `SAME(1 + a, g_antenna[a].floor3)
++      `SAME(1 + a, g_antenna[a].count3)
++      `SAME(1 + a, g_antenna[a].difference4)
++      `SAME(1 + a, g_antenna[a].average4)
++      `SAME(1 + a, g_antenna[a].floor4)
++      `SAME(1 + a, g_antenna[a].count4)
++      `SAME(1 + a, g_antenna[a].settling4)
++      `SAME(1 + a, g_antenna[a].step5)
++      `SAME(1 + a, g_antenna[a].average5)
++      `SAME(1 + a, g_antenna[a].floor5)
++      `SAME(1 + a, g_antenna[a].count5)
++      `SAME(1 + a, g_antenna[a].settling5)
++      `SAME(1 + a, g_antenna[a].average6)
++      `SAME(1 + a, g_antenna[a].floor6)
++      `SAME(1 + a, g_antenna[a].count6)
++      `SAME(1 + a, g_antenna[a].settling6)
++      `SAME(1 + a, g_antenna[a].exceed7)
++      `SAME(1 + a, g_antenna[a].average7)
++      `SAME(1 + a, g_antenna[a].gap7)
++      `SAME(1 + a, g_antenna[a].below7)
++      `SAME(1 + a, g_antenna[a].floor7)
++      `SAME(1 + a, g_antenna[a].count7)
++      `SAME(1 + a, g_antenna[a].settling7)
++      `SAME(1 + a, g_antenna[a].average8)
++      `SAME(1 + a, g_antenna[a].rise8)
++      `SAME(1 + a, g_antenna[a].follow8)
++      `SAME(1 + a, g_antenna[a].active8)
++      `SAME(1 + a, g_antenna[a].floor8)
++      `SAME(1 + a, g_antenna[a].count8)
 +    end
 +
 +    for (genvar k = 0; k < NUM_LENGTHS; k++) begin : g_length
@@ -162,10 +168,10 @@
 +      assign eco_product5 = 37'({u_eco.g_antenna[a].floor5, 4'b0}) + 37'(u_eco.g_antenna[a].product_low5[k]);
 +
 +      always_comb begin
-+        `HOLDS({released_product5, 2'b0} == 42'(eco_product5) << exponent_of(k))
-+        `HOLDS({u_released.g_antenna[a].product6[k], 2'b0} == 42'(u_eco.g_antenna[a].product6[k]) << exponent_of(k))
-+        `HOLDS(u_eco.g_antenna[a].exponent5[k] == exponent_of(k))
-+        `HOLDS(u_eco.g_antenna[a].exponent6[k] == exponent_of(k))
++        `HOLDS(3 + NUM_LENGTHS * a + k, {released_product5, 2'b0} == 42'(eco_product5) << exponent_of(k))
++        `HOLDS(3 + NUM_LENGTHS * a + k, {u_released.g_antenna[a].product6[k], 2'b0} == 42'(u_eco.g_antenna[a].product6[k]) << exponent_of(k))
++        `HOLDS(3 + NUM_LENGTHS * a + k, u_eco.g_antenna[a].exponent5[k] == exponent_of(k))
++        `HOLDS(3 + NUM_LENGTHS * a + k, u_eco.g_antenna[a].exponent6[k] == exponent_of(k))
 +      end
 +    end
 +  end

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/formal/detector_prove.sh
-@@ -0,0 +1,105 @@
+@@ -0,0 +1,111 @@
 +#!/usr/bin/env bash
 +set -uo pipefail
 +released=$(realpath "$1")
@@ -14,16 +14,21 @@
 +python3 "$here/detector_prepare.py" "$released" "$eco" "$out" || exit 1
 +cp "$here/detector_equiv.sv" "$here/detector_compare.sv" "$out/" || exit 1
 +
-+# Equality at NUM_LENGTHS 3 takes 11 minutes to over an hour an exponent, so it is a set of its own.
 +solver_seconds=1800
 +processes=3
-+if [ "$set" = lengths3 ]; then
-+  solver_seconds=5400
-+  processes=6
-+fi
 +
 +# PROOF CONFIGURATIONS
 +# name, expected result, mode, depth, top, detector file, parameters
++# Equality at NUM_LENGTHS 3 did not finish in 75 minutes as one induction an exponent.
++# Each of these runs proves one group of the relations from all of them, as the harness says.
++add_lengths3() {
++  for exponent in 0 1 2 3 4 5; do
++    for group in 0 1 2 3 4 5 6 7 8; do
++      configs+=("equiv_lengths3_e${exponent}_g$group PASS bmc 2 detector_equiv rib_detector_eco.sv -G EXPONENT=$exponent -G NUM_LENGTHS=3 -G GROUP=$group")
++    done
++  done
++}
++
 +case $set in
 +  proofs)
 +    configs=()
@@ -32,16 +37,17 @@
 +    done
 +    configs+=("compare_lengths1 PASS prove 6 detector_compare rib_detector_eco.sv -G NUM_LENGTHS=1"
 +              "compare_lengths3 PASS prove 6 detector_compare rib_detector_eco.sv -G NUM_LENGTHS=3")
++    add_lengths3
 +    ;;
 +  lengths3)
 +    configs=()
-+    for exponent in 0 1 2 3 4 5; do
-+      configs+=("equiv_lengths3_e$exponent PASS prove 1 detector_equiv rib_detector_eco.sv -G EXPONENT=$exponent -G NUM_LENGTHS=3")
-+    done
++    add_lengths3
 +    ;;
 +  wrong)
 +    configs=("equiv_wrong_map FAIL bmc 6 detector_equiv rib_detector_eco.sv -G EXPONENT=3 -G WRONG_MAP=1"
++             "equiv_lengths3_wrong_map FAIL bmc 2 detector_equiv rib_detector_eco.sv -G EXPONENT=3 -G NUM_LENGTHS=3 -G GROUP=3 -G WRONG_MAP=1"
 +             "equiv_at_least FAIL bmc 6 detector_equiv rib_detector_eco_at_least.sv -G EXPONENT=2"
++             "equiv_lengths3_at_least FAIL bmc 2 detector_equiv rib_detector_eco_at_least.sv -G EXPONENT=2 -G NUM_LENGTHS=3 -G GROUP=1"
 +             "compare_no_sticky FAIL bmc 6 detector_compare rib_detector_eco_no_sticky.sv"
 +             "compare_narrow FAIL bmc 6 detector_compare rib_detector_eco_narrow.sv"
 +             "compare_late_exponent FAIL bmc 6 detector_compare rib_detector_eco_late_exponent.sv"
