@@ -72,7 +72,7 @@
       "+case_root=build/eco/src/tests/cases +case=reset_cfg,thresholds",
       "+case_root=build/eco/src/tests/cases +case=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+case_root=build/eco/src/tests/cases +case=backpressure",
-      "+case_root=build/eco/src/tests/cases +case=cfg",
+      "+case_root=build/eco/src/tests/cases +case=cfg,rewrites",
       "+case_root=build/eco/src/tests/cases +case=reset_marker,uplink"
     ]
   },

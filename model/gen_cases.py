@@ -851,8 +851,8 @@ def threshold_points(code, rng):
 
 # DETECTOR TRACE
 
-def detector_trace(scene, plan, writes, stop):
-    """The floor before each sample of one partition's antennas, as the model computes it."""
+def detector_states(scene, plan, writes, stop):
+    """The floor before and the longest average after each sample of one partition's antennas."""
     timeline = rm.RegisterTimeline(writes, [])
     powers = scene.powers(plan.p)
     present = np.ones((stop, 4), dtype=bool)
@@ -861,6 +861,7 @@ def detector_trace(scene, plan, writes, stop):
             present[origin] = False
     detectors = [rm.Detector() for _ in range(rm.ANTENNAS)]
     floors = np.zeros((stop, rm.ANTENNAS), dtype=np.int64)
+    averages = np.zeros((stop, rm.ANTENNAS), dtype=np.int64)
     cache = {}
     for n in range(stop):
         regs = timeline.values(plan.time(n) + rm.LATENCY)
@@ -872,7 +873,13 @@ def detector_trace(scene, plan, writes, stop):
             floors[n, a] = detector.floor
             if present[n, a // 4]:
                 detector.step(int(powers[n, a]), settings)
-    return floors
+            averages[n, a] = detector.averages[rm.NUM_LENGTHS - 1]
+    return floors, averages
+
+
+def detector_trace(scene, plan, writes, stop):
+    """The floor before each sample of one partition's antennas, as the model computes it."""
+    return detector_states(scene, plan, writes, stop)[0]
 
 
 def blank_flags(model, p):
@@ -1016,6 +1023,73 @@ def check_thresholds(case):
                                  f"at {n} on antenna {a} disagrees with the model")
 
 
+REWRITE_CODES = (0x3F, 0x40)    # 3.875 and 4 times
+REWRITE_RAMP = 24               # instants for the average to reach a step
+
+
+def case_rewrites():
+    lengths = [400] * 6
+    scene, m = short_scene(116, lengths, transmissions=False)
+    step = m[1] + 80
+    rng = np.random.default_rng(17)
+    for p in range(rm.PARTITIONS):
+        for a in range(rm.ANTENNAS):
+            amplitude = 10 ** rng.uniform(3.0, 4.1)
+            gain = rng.uniform(2.6, 3.1)
+            scene.pulse(0, step, partitions=[p], antennas=[a], amplitude=amplitude)
+            scene.pulse(step, scene.instants - step, partitions=[p], antennas=[a],
+                        amplitude=amplitude * math.sqrt(gain))
+    plans = [LinkPlan(scene, p, m, phase_fs=350000 + 400000 * p) for p in range(4)]
+    case = Case("rewrites", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, 0x0100000F)
+
+    # THRESH goes back and forth between two codes while the samples sit between
+    # the lower code and the thresholds that a code mixed from both would give.
+    # Each write meets the detector pipeline at its own offset.
+    time = plans[0].time(step + REWRITE_RAMP + 20)
+    stop = plans[0].time(m[-1] - 60)
+    k = 0
+    while time < stop:
+        case.write(time, rm.THRESH, REWRITE_CODES[k % 2] * 0x010101)
+        time += 300 + int(rng.integers(0, 120))
+        k += 1
+    case.window = (step + REWRITE_RAMP, m[-1])
+    case.closing(COUNTERS + [("r", rm.THRESH)])
+    return case
+
+
+def check_rewrites(case):
+    """Nothing blanked, and every sample near the writes between the mixed codes and the lower code."""
+    low, high = case.window
+    lower = min(code_factor(code) for code in REWRITE_CODES)
+    # The old mantissa with the new exponent, or with its bit 2 alone, in a write from 0x40 to 0x3F.
+    old, new = REWRITE_CODES[1], REWRITE_CODES[0]
+    mixed = (code_factor((new & 0xF0) | (old & 0x0F)),
+             code_factor((old & 0xBF) | (new & 0x40)))
+    writes = [time for time, addr, _ in case.writes if addr == rm.THRESH]
+    ratios = []
+    for p, plan in enumerate(case.plans):
+        flags, _ = blank_flags(case.model, p)
+        if flags.any():
+            n, a = np.argwhere(flags)[0]
+            raise AssertionError(f"rewrites: sample {n} of {p}/{a} blanked")
+        earliest = plan.time(low) + rm.LATENCY
+        latest = plan.time(high) + rm.LATENCY
+        for time in writes:
+            if time + rm.CFG_EFFECT[0] < earliest or time + rm.CFG_EFFECT[1] > latest:
+                raise AssertionError(f"rewrites: write at {time} ns outside the window of partition {p}")
+        floors, averages = detector_states(case.scene, plan, case.writes, high)
+        floors, averages = floors[low:high], averages[low:high]
+        if (64 * averages > lower * floors).any():
+            raise AssertionError(f"rewrites: partition {p} has a sample over the lower code")
+        if not (64 * averages > max(mixed) * floors).all():
+            raise AssertionError(f"rewrites: partition {p} has a sample below the mixed code")
+        ratios.append(averages / floors)
+    ratios = np.concatenate(ratios)
+    print(f"rewrites: {len(writes)} THRESH writes, average over floor "
+          f"{ratios.min():.3f} to {ratios.max():.3f} times")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1035,11 +1109,13 @@ BUILDERS = {
 ECO_BUILDERS = {
     "uplink": (case_uplink, None),
     "thresholds": (case_thresholds, None),
+    "rewrites": (case_rewrites, None),
 }
 
 CHECKS = {
     "uplink": check_uplink,
     "thresholds": check_thresholds,
+    "rewrites": check_rewrites,
 }
 
 

@@ -36,15 +36,34 @@ Mutants of the changed lines (``scripts/eco_mutants.sh``, five runs each, 17 mut
    * - exponent bit 1 stuck at 0 in the stage-5 register
      - caught by ``thresholds``, ``uplink`` and ``cfg``
    * - exponent taken at stage 5, all bits or bit 2 alone
-     - survive the bench, which writes ``THRESH`` with no sample in flight; both fail the compare proof in ``make eco-formal-negative``
+     - caught by ``rewrites`` alone (see below), and both fail the compare proof in ``make eco-formal-negative``
    * - product bit 36 dropped
      - survives, and is equivalent: a floor reached from the ports is at most 2^31, so the product stays below 31 x 2^31 < 2^36
 
 The tie-mask mutant survived the first round, because a tie needs an odd product at an even exponent, which the boundary codes never give. Four codes with odd mantissas were added to ``thresholds``, which now catches it.
 
-``make eco-formal`` runs two proofs (sby prove with yices, k-induction, 5 minutes 26 s on three solver processes in a later run on the same sources). The first sets the 1.1 detector against the released one at NUM_LENGTHS 1. The 1.1 copy gets the code {e, m}, and the 1.0 copy gets T = (16 + m) 2^(e - 2) for e from 0 to 5 (the 76 exactly mapped codes). Every output is equal in every cycle from any pair of matching states, all-zero included. It runs once per exponent, 54 to 175 s each. The second proves, for all 256 codes and every floor and average, that the active flag equals 64 A' > (16 + m) 2^e F, at NUM_LENGTHS 1 and 3. ``make eco-formal-negative`` passes only when four wrong versions fail: 48 paired with the code of 50, ``>=`` for ``>``, no tie bit, and a 36-bit product. Not proved: equality with 1.0 at NUM_LENGTHS 3 (three of six exponent rotations did not finish within an hour), scan, and the clock gate cell.
+``make eco-formal`` runs two proofs (sby prove with yices, k-induction, 5 minutes 26 s on three solver processes in a later run on the same sources). The first sets the 1.1 detector against the released one at NUM_LENGTHS 1. The 1.1 copy gets the code {e, m}, and the 1.0 copy gets T = (16 + m) 2^(e - 2) for e from 0 to 5 (the 76 exactly mapped codes). Every output is equal in every cycle from any pair of matching states, all-zero included. It runs once per exponent, 54 to 175 s each. The second proves, for all 256 codes and every floor and average, that the active flag equals 64 A' > (16 + m) 2^e F, at NUM_LENGTHS 1 and 3. ``make eco-formal-negative`` passes only when four wrong versions fail: 48 paired with the code of 50, ``>=`` for ``>``, no tie bit, and a 36-bit product. Not proved in that run: equality with 1.0 at NUM_LENGTHS 3 (three of six exponent rotations did not finish within an hour, proved later in groups, see below), scan, and the clock gate cell.
 
-The proofs found a fault of the first 1.1 RTL. The detector read the mantissa at stage 4 and the exponent at stage 6, so a sample between those stages during a ``THRESH`` write used the old mantissa with the new exponent. Writing 0x50 (8 times) over 0x4F (7.75 times) gave 15.5 times for up to two pairs, a threshold that is neither setting and that the model cannot give. The RTL now registers the exponent at stage 5 beside ``F * m`` and carries it to stage 6 (commit 4b7cc93). The compare proof no longer leaves out samples that meet a write: ``THRESH`` may change on any cycle, and the active flag must follow the whole code that the sample read at stage 4. Both proofs pass on the corrected RTL (equality 59 to 163 s per exponent, compare 2 s at NUM_LENGTHS 1 and 173 s at 3). ``make eco-formal-negative`` now has seven wrong versions, and every one fails: the four above, the first draft (exponent read at stage 6), and two mutants that take all or one bit of the exponent at stage 5. The bench cannot see those two, because no case writes ``THRESH`` while a sample is in flight, so ``scripts/eco_mutants.sh`` lists them as left to the proof. Its other 15 mutants, with a stuck exponent bit at stage 5 added, give the verdicts in the table above. ``make eco-bench`` passes 12 of 12 on the corrected RTL.
+The proofs found a fault of the first 1.1 RTL. The detector read the mantissa at stage 4 and the exponent at stage 6, so a sample between those stages during a ``THRESH`` write used the old mantissa with the new exponent. Writing 0x50 (8 times) over 0x4F (7.75 times) gave 15.5 times for up to two pairs, a threshold that is neither setting and that the model cannot give. The RTL now registers the exponent at stage 5 beside ``F * m`` and carries it to stage 6 (commit 4b7cc93). The compare proof no longer leaves out samples that meet a write: ``THRESH`` may change on any cycle, and the active flag must follow the whole code that the sample read at stage 4. Both proofs pass on the corrected RTL (equality 59 to 163 s per exponent, compare 2 s at NUM_LENGTHS 1 and 173 s at 3). ``make eco-formal-negative`` now has seven wrong versions, and every one fails: the four above, the first draft (exponent read at stage 6), and two mutants that take all or one bit of the exponent at stage 5. At first the bench could not see those two, because no case wrote ``THRESH`` while a sample was in flight, so ``scripts/eco_mutants.sh`` listed them as left to the proof. Its other 15 mutants, with a stuck exponent bit at stage 5 added, give the verdicts in the table above. ``make eco-bench`` passes 12 of 12 on the corrected RTL.
+
+A new case, ``rewrites`` (tests/cases/README.rst), now catches both. It writes ``THRESH`` 41 times during traffic on all four partitions, alternately 0x3F3F3F and 0x404040, over tones whose average stays between 2.29 and 3.39 times the floor. Neither code flags any sample, so the expected outputs hold whichever cycle a write lands on. A sample that takes mantissa 0 from 0x40 and the exponent from 0x3F compares at 2 times the floor instead (0.25 times when only bit 2 comes late), so it is flagged and blanked. The generator checks those bounds on every sample from 24 instants after the step up, and fails when the tones are moved outside them (a sample blanked, or a sample below twice the floor). A print at stage 5 in a scratch copy of the detector, run on ``rewrites`` alone, counted 153 pairs at stage 5 that met a write (of 164 write and partition pairs), 80 of them in a write from 0x40 to 0x3F, spread over all eight pair positions.
+
+The case follows ``cfg`` in the run ``cfg,rewrites``. That run takes 2.1 to 2.5 s against 1.3 to 1.9 s for ``cfg`` alone, and ``make eco-bench`` takes 18 s against 16 s before, on a shared machine. ``scripts/eco_mutants.sh`` now expects both mutants caught and passes, with 16 of 17 caught and the other 15 verdicts unchanged. Each of the two fails ``cfg,rewrites`` alone, after ``cfg`` has passed:
+
+::
+
+   CASE PASS cfg
+   MISMATCH rewrites: fft1 word 3170: expected 820018062df40fee99 got 9a0000000000000000
+   BENCH FAIL rewrites: 12 errors, first: fft1 word 3170: expected 820018062df40fee99 got 9a0000000000000000
+
+Word 3170 is pair 2 of instant 396, 128 instants before the first sample that met a write from 0x40 to 0x3F. ``rewrites`` passes on the released RTL, which reads 0x3F and 0x40 as 3.94 and 4 times, so ``make eco-bench-1.0`` leaves it out. With the new run lists, ``signoff run --only lock,design,bench`` passes design and bench for both ECO configurations (bench 16 of 16 at ``rib_blanker_eco``, 20 of 20 at ``sunny_rib_eco``). ``lock`` read not applicable there, because that checkout had no lock beside it, and the released RTL is unchanged.
+
+Equality at NUM_LENGTHS 3
+-------------------------
+
+At NUM_LENGTHS 3 the equality proof did not finish as one induction per exponent. A run of the six exponent rotations on the corrected RTL (six solver processes, 75 minutes allowed) proved exponents 0, 1, 4 and 5 after 13, 48, 23 and 11 minutes and left 2 and 3 undecided. A two-cycle check of all relations at once from ``started = 0`` (sby bmc, depth 2) was still running after 30 minutes for exponents 2 and 3 as well.
+
+The harness now takes a ``GROUP`` parameter. Every relation between the two copies is assumed in the first cycle, as before, but only one group is asserted in the second: group 0 holds the shared registers and the outputs, groups 1 and 2 one antenna's registers each, and groups 3 to 8 the products and exponents of one field of one antenna. Each run proves that every state in which all relations hold leads to one in which its own group holds, so the nine runs of an exponent together prove the same induction step as the single run. ``make eco-formal`` now runs these 54 checks after the NUM_LENGTHS 1 proofs, and ``make eco-formal-lengths3`` runs them alone. In the run of ``make eco-formal`` on the sources of this record, all 62 proofs passed in 9 minutes 18 s on three solver processes, each grouped check within 31 s. Two wrong versions in the grouped form were added to ``make eco-formal-negative`` and fail there: 48 paired with the code of 50 (group 3) and ``>=`` for ``>`` (group 1), so that set now has nine.
 
 Layout
 ------
@@ -147,5 +166,4 @@ Open
 ----
 
 - The 1.1 release run from a clean checkout with ``RELEASE=1``, and the hand-off and before-and-after table of that run. The runs above were made in the working checkout on the 1.0 databases of the 1.0 release run, which now rebuild with the reproduction fixes.
-- Equality with 1.0 at NUM_LENGTHS 3. A run of the six exponent rotations on the corrected RTL (six solver processes, 75 minutes allowed, the set that ``make eco-formal-lengths3`` now runs with 90 minutes) proved four: exponents 0, 1, 4 and 5, after 13, 48, 23 and 11 minutes. Exponents 2 and 3 were not decided in the time, so equality at NUM_LENGTHS 3 is not proved.
 - Flat shift hold of 0.4 ps at FF on the receive FIFO's Gray pointer (above).

@@ -6,14 +6,15 @@ cd "$(dirname "$0")/.."
 SRC=build/eco/src
 WORK=build/eco/mutants
 DETECTOR=rtl/rib_detector.sv
-RUNS=("+case=reset_cfg,thresholds" "+case=reset_marker,uplink" "+case=cfg" "+case=pulses" "+case=workload")
+RUNS=("+case=reset_cfg,thresholds" "+case=reset_marker,uplink" "+case=cfg,rewrites" "+case=pulses" "+case=workload")
 
 # MUTANTS OF THE 1.1 THRESHOLD LINES
 # name @@ expected verdict @@ text in the patched detector @@ replacement
 # product_bit36_dropped is equivalent: a floor is at most 2^31, so F (16 + m) stays below 31 x 2^31 < 2^36.
 # The two exponent_*_from_stage5 mutants mix two codes only for a sample in flight during a THRESH
-# write, which no bench run checks cycle by cycle. make eco-formal-negative must fail the compare
-# proof on each of them (compare_exponent_from_stage5, compare_exponent_bit2_from_stage5).
+# write. rewrites writes THRESH over samples that only a mixed code flags, so it catches both, and
+# make eco-formal-negative must still fail the compare proof on each of them
+# (compare_exponent_from_stage5, compare_exponent_bit2_from_stage5).
 MUTANTS=(
   "compare_ge@@caught@@} > {1'b0, product6[k], 1'b0};@@} >= {1'b0, product6[k], 1'b0};"
   "sticky_dropped@@caught@@sticky6[k] = |({average6[k], 6'b0} & ~({38{1'b1}} << exponent6[k]));@@sticky6[k] = 1'b0;"
@@ -29,8 +30,8 @@ MUTANTS=(
   "product_bit35_dropped@@caught@@{1'b0, product6[k], 1'b0};@@{1'b0, product6[k][36], 1'b0, product6[k][34:0], 1'b0};"
   "product_bit36_dropped@@equivalent@@{1'b0, product6[k], 1'b0};@@{2'b0, product6[k][35:0], 1'b0};"
   "average_bit31_dropped@@caught@@scaled6[k] = {average6[k], 6'b0}@@scaled6[k] = {1'b0, average6[k][30:0], 6'b0}"
-  "exponent_from_stage5@@proof@@exponent6[k] <= exponent5[k];@@exponent6[k] <= ctl_threshold[8*k+4 +: 4];"
-  "exponent_bit2_from_stage5@@proof@@exponent6[k] <= exponent5[k];@@exponent6[k] <= {exponent5[k][3], ctl_threshold[8*k+6], exponent5[k][1:0]};"
+  "exponent_from_stage5@@caught@@exponent6[k] <= exponent5[k];@@exponent6[k] <= ctl_threshold[8*k+4 +: 4];"
+  "exponent_bit2_from_stage5@@caught@@exponent6[k] <= exponent5[k];@@exponent6[k] <= {exponent5[k][3], ctl_threshold[8*k+6], exponent5[k][1:0]};"
   "exponent5_bit1_stuck_0@@caught@@exponent5[k] <= ctl_threshold[8*k+4 +: 4];@@exponent5[k] <= ctl_threshold[8*k+4 +: 4] & 4'b1101;"
 )
 
