@@ -58,6 +58,11 @@ The case follows ``cfg`` in the run ``cfg,rewrites``. That run takes 2.1 to 2.5 
 
 Word 3170 is pair 2 of instant 396, 128 instants before the first sample that met a write from 0x40 to 0x3F. ``rewrites`` passes on the released RTL, which reads 0x3F and 0x40 as 3.94 and 4 times, so ``make eco-bench-1.0`` leaves it out. With the new run lists, ``signoff run --only lock,design,bench`` passes design and bench for both ECO configurations (bench 16 of 16 at ``rib_blanker_eco``, 20 of 20 at ``sunny_rib_eco``). ``lock`` read not applicable there, because that checkout had no lock beside it, and the released RTL is unchanged.
 
+Hold-buffer count
+-----------------
+
+``scripts/hold_buffers.tcl`` counted only cells named ``hold<n>``, the names that ``repair_timing`` gives. The delay cells of the top's 1.0 post-route ECO are named ``eco_func_hold_<n>``, and the 1.1 stage renames the hold cells that it adds to ``eco11_hold<n>``, so neither was counted. The script now counts all three forms. Run by hand on the release 1.0 top database it gives 1,572 cells and 2.40% of cell area (the 1.0 record has 1,563 and 2.39%, without the 9 delay cells), and on the working checkout's 1.1 partition database 1,581 cells and 2.25% (1,577 and 2.24% without the 4 new cells). Both stay far inside the 10% and 8% limits.
+
 Equality at NUM_LENGTHS 3
 -------------------------
 

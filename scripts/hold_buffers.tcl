@@ -14,7 +14,9 @@ read_constraints [constraints_file]
 
 # AREA
 # repair_timing names its hold cells hold<n> unless given another prefix, and the flow gives
-# none. The number is required, so that no RTL name starting with hold can match.
+# none. The number is required, so that no RTL name starting with hold can match. The 1.0
+# post-route ECO names its delay cells eco_<mode>_hold_<n>, and the 1.1 stage renames the
+# cells that it adds to eco11_<name>, so both forms count too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,7 +29,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp "^$prefix\\d+\$" [$inst getName]]} {
+  if {[regexp "^(eco11_)?$prefix\\d+\$|^eco_\[a-z\]+_${prefix}_\\d+\$" [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     lappend hold_cells [list [$inst getName] $area]
   }
