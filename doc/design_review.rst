@@ -179,7 +179,7 @@ Budgets
      - serious
      - Neighbour trees scale with the corner as ours do, and our means are centred on 500 ps (core) and 420 ps (rx).
      - the flat timing script at FF (``check-flat-timing``), the hold-buffer report by path class (``check-hold-buffers``), top third pass (runs/top_third_pass.rst)
-     - passes: hold buffers 2.22% and 2.39%; flat timing meets hold at SS, TT and FF in both modes on the top's final database (ECO run 3)
+     - passes: hold buffers 2.25% and 2.40% in release 1.1 (2.22% and 2.40% in 1.0, recounted as runs/release_1_1.rst explains); flat timing meets hold at SS, TT and FF in both modes on the top's final database (ECO run 3)
    * - R17
      - A port register at 595 ps is 55 ps from a 540 ps mean, beyond the 47 ps that sign-off allows.
      - serious
@@ -237,7 +237,7 @@ The 1.1 threshold encoding was read against the requirements in the same way, wh
      - serious
      - ``make signoff`` runs each ECO configuration once, and no level is signed off twice as a whole run.
      - the release run's ``make signoff``
-     - fixed in the targets (``make signoff`` runs ``rib_blanker_eco`` and ``sunny_rib_eco`` once each, ``make signoff-1.0`` the 1.0 configurations); open until the 1.1 release run has run them
+     - passes: the 1.1 release run ran ``rib_blanker_eco`` and ``sunny_rib_eco`` once each with ``--release`` and ended in 4 hours 38 minutes (runs/release_1_1.rst); ``make signoff-1.0`` runs the 1.0 configurations
    * - R24
      - In 1.0 the largest threshold is 15.9 times the floor, so a wideband signal more than 12 dB above the noise is always flagged. At any setting ``t`` the floor follows a continuous burst, and nothing is detected once it reaches ``2^31 / t``.
      - minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from release 1.0 (runs/release_1_0.rst), whose databases are the partition's fourth pass and the top's third pass after ECO run 3 (runs/top_third_pass.rst), unless a row names another run.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from release 1.1 (runs/release_1_1.rst) unless a row names another run. Release 1.1 changed only the partition's detector, with an ECO on the partition's 1.0 database (its fourth pass). The top's layout, pins and clock trees are therefore those of release 1.0 (runs/release_1_0.rst), the top's third pass after ECO run 3 (runs/top_third_pass.rst).
 
 Hand-off views
 --------------
@@ -43,11 +43,11 @@ We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or wr
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views are the top's model of the partition at sign-off, so they must read each pin no better than flat timing does. Release 1.0's views (``flow/views.tcl``, still used by the 1.0 build) came from ``write_timing_model`` alone and read the partition's pins up to 94 ps better than flat timing for setup (398 ps on the scan inputs) and 43 ps for hold (table below), for these reasons:
+The views are the top's model of the partition at sign-off, so they must read each pin no better than flat timing does. Release 1.0's views (``flow/views.tcl``, still used by the 1.0 build) came from ``write_timing_model`` alone and, on the 1.0 databases, read the partition's pins up to 94 ps better than flat timing for setup (398 ps on the scan inputs) and 43 ps for hold (table below), for these reasons:
 
 - ``write_timing_model`` sets every derate aside while it measures, and the top does not derate check arcs, so the 5% on-chip variation inside the partition (late data, early capture clock, or the reverse for hold) was missing from every setup and hold arc.
 - The rx arcs were measured with rx_clk ideal, so they were referred to the clock at the pin. The top counts its rx budgets from that pin on the views, but flat from the rx flop nearest the rx_clk mean, whose late arrival the views left out.
-- The arcs were single numbers measured with no slew at any pin, while the top brings core_clk to the pins at 40 to 61 ps and some control inputs at up to 410 ps.
+- The arcs were single numbers measured with no slew at any pin, while the top brings core_clk to the pins at 40 to 61 ps and some control inputs at up to 407 ps (``scripts/top_pin_timing.tcl`` at SS on the release 1.1 top).
 - A clock-to-output arc is one value, which the top takes late for setup and early for hold, so hold through the outputs read the slowest path.
 - The reset and scan inputs are bounded from the top's ports with ``-ignore_clock_latency``, while their arcs subtracted the partition's clock insertion.
 
@@ -57,11 +57,11 @@ The views are the top's model of the partition at sign-off, so they must read ea
 - The arcs are tables of the clock slew at the pin (2 to 80 ps) and of the data slew (2 to 500 ps) or the output load (1.44 to 92.16 fF).
 - Each clock-to-output arc is given as the values ``late`` and ``early`` of the mode group ``delay_bound``. No mode is set in timing, so the timer keeps both and takes the late one for setup and the early one for hold. OpenSTA merges two plain timing groups between the same pins. Both values are divided by the top's 5% cell derates, which the top applies to them again.
 - The reset and scan inputs, on the virtual clock ``async_in``, carry their bounded delay and setup time without clock latency.
-- The top reads each pin as a lumped capacitance. Flat timing sees the port wire's resistance shield part of it, so on the views the top reaches an input later, which is optimistic for hold, and reads the wire behind an output faster. Each input's hold arc therefore carries the delay that the budget's BUFx4 takes to charge the pin's capacitance, and each late clock-to-output arc 0.4 ps per fF of load, the most by which the comparison below found the wire behind an output read faster (0.36 ps per fF at FF).
+- The top reads each pin as a lumped capacitance. Flat timing sees the port wire's resistance shield part of it, so on the views the top reaches an input later, which is optimistic for hold, and reads the wire behind an output faster. Each input's hold arc therefore carries the delay that the budget's BUFx4 takes to charge the pin's capacitance, and each late clock-to-output arc a margin of 0.4 ps per fF of load for the wire behind the output.
 
-``scripts/view_flat_compare.tcl`` checks the views. It times the top on them at SS, TT and FF with the top's func SDC, and flat with both netlists and their parasitics as ``scripts/flat_load.tcl`` loads them. For every partition pin it compares the slack at the pin on the views with the worst flat slack of the paths through it, and it fails if any pin group, check and corner reads more than 2 ps better on the views. The top's own port budgets count from the register nearest the clock's mean, which flat is a partition flop 10 to 20 ps before the top's registers (runs/known_risks.rst). Both analyses therefore count them from the register that the top chose on the views, so that the comparison measures the views alone.
+``scripts/view_flat_compare.tcl`` checks the views. It times the top on them at SS, TT and FF with the top's func SDC, and flat with both netlists and their parasitics as ``scripts/flat_load.tcl`` loads them. For every partition pin it compares the slack at the pin on the views with the worst flat slack of the paths through it, and it fails if any pin group, check and corner reads more than 2 ps better on the views. The top's own port budgets count from the register nearest the clock's mean, which flat is a partition flop 8 to 19 ps before the top's registers (see Clocks and runs/known_risks.rst). Both analyses therefore count them from the register that the top chose on the views, so that the comparison measures the views alone.
 
-The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 views (``check/views_against_flat.txt``), and the same comparison with the 1.0 views (``build/views``) against the same flat timing, gives the most by which a pin of each group reads better (positive) or worse (negative) on the views than flat, over the four copies and SS, TT and FF, in ps. Pins count copies, and the reset group holds ``core_rst_n`` and ``rx_rst_n``.
+The comparison of ``make handoff`` on the release 1.1 databases with the 1.1 views (``check/views_against_flat.txt``), and the same comparison of the 1.0 views (``build/views``) with flat timing on the 1.0 databases (runs/views_and_plain_sdc.rst), give the most by which a pin of each group reads better (positive) or worse (negative) on the views than flat, over the four copies and SS, TT and FF, in ps. Pins count copies, and the reset group holds ``core_rst_n`` and ``rx_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +78,14 @@ The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 vie
      - setup
      - 520
      - 56.7
-     - 0.2
+     - 0.3
      - 0.0
    * - rx link
      - input
      - hold
      - 520
      - 43.1
-     - -0.1
+     - -0.2
      - -0.9
    * - control bus
      - input
@@ -99,7 +99,7 @@ The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 vie
      - hold
      - 208
      - 33.7
-     - 0.9
+     - 1.0
      - -24.0
    * - statistics
      - input
@@ -121,7 +121,7 @@ The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 vie
      - 8
      - 94.0
      - 0.6
-     - -362.1
+     - -362.7
    * - reset
      - input
      - hold
@@ -165,7 +165,7 @@ The comparison of ``make handoff`` on the release 1.0 databases with the 1.1 vie
      - 0.8
      - -2.4
 
-The 1.0 views fail the comparison at all 39 rows of group, check and corner, and the 1.1 views pass at every row. The largest pessimism, 362 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.4 ps at FF (sign-off on the 1.0 views read 20.5 ps), against 7.8 ps flat.
+On the 1.0 databases the 1.0 views failed the comparison at all 39 rows of group, check and corner. The 1.1 views pass at every row. The largest pessimism, 363 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.35 ps at FF, against 7.73 ps flat (sign-off on the 1.0 views and databases read 20.5 ps).
 
 Timing the top
 ~~~~~~~~~~~~~~
@@ -175,12 +175,12 @@ The constraints are plain SDC and source nothing, so any SDC timer reads them. T
 - The top's files are written with the partition's views loaded, as the top is signed off. The rx link budgets (915/60 ps) count from the clock at ``u_blanker<p>/rx_clk``, which the views refer their rx arcs to. Timed flat, with the partition netlists, the budgets count from the rx flops, and the partition's crossing exceptions must be applied to each copy, as ``scripts/flat_load.tcl`` does.
 - The top's own budgets count from a top register, the one nearest the mean of the top's registers. With the project's constraints, flat timing picks a partition flop instead (runs/known_risks.rst). The plain files hold the register fixed in both.
 
-``scripts/sdc_slacks.tcl`` times each plain file in a session of its own and compares it with the project's constraints, as read in the session that wrote the file. In ``make handoff`` on the release 1.0 databases (``check/sdc_against_project.txt``) the worst setup and hold slack of every clock group and of the bounded paths, and the number of constrained setup and hold endpoints, are equal at both levels, in both modes and at SS, TT and FF, to 0.1 fs, the resolution of the tables. The plain files hold the same commands and reference registers, so no tolerance is needed. The partition's SS file timed at FF reads core_clk setup 3.2 ps better than the FF file, which is why each corner has its own.
+``scripts/sdc_slacks.tcl`` times each plain file in a session of its own and compares it with the project's constraints, as read in the session that wrote the file. In ``make handoff`` on the release 1.1 databases (``check/sdc_against_project.txt``) the worst setup and hold slack of every clock group and of the bounded paths, and the number of constrained setup and hold endpoints, are equal at both levels, in both modes and at SS, TT and FF, to 0.1 fs, the resolution of the tables. The plain files hold the same commands and reference registers, so no tolerance is needed. On the 1.0 databases the partition's SS file timed at FF read core_clk setup 3.2 ps better than the FF file (runs/views_and_plain_sdc.rst), which is why each corner has its own.
 
 Clocks
 ------
 
-core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan (138 to 149 ps at SS on the final database, timed on the views), which brings the flat means to the 500 and 420 ps that the senders expect.
+core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan, which brings the flat means to the 500 and 420 ps that the senders expect. At SS on the final database, timed on the views, the late arrival is 138 to 149 ps at the core_clk pins and 162 ps at the rx_clk pins (``scripts/top_pin_timing.tcl``).
 
 Partition
 ~~~~~~~~~
@@ -199,47 +199,47 @@ Least and most are the rise latencies of ``report_clock_latency`` over every sin
      - source
    * - ``core_clk``
      - SS
-     - 336.9
-     - 387.6
-     - 456.1
-     - routed partition after the ECO stage, ``build/rib_blanker/reports/final_clocks.txt``
+     - 336.8
+     - 389.8
+     - 455.9
+     - routed partition after the 1.1 ECO, ``scripts/final_clocks.tcl`` on ``build/eco/rib_blanker/final.odb``
    * - ``core_clk``
      - TT
      - 253.0
      - not measured
-     - 322.1
-     - ``build/views/rib_blanker/rib_blanker_TT.lib``
+     - 322.0
+     - ``build/eco/views/rib_blanker/rib_blanker_TT.lib``
    * - ``core_clk``
      - FF
      - 196.4
-     - 229.6
+     - 230.9
      - 284.2
-     - ``final_clocks.txt``
+     - ``final_clocks.tcl``
    * - ``rx_clk``
      - SS
-     - 269.8
-     - 291.2
-     - 321.3
-     - ``final_clocks.txt``
+     - 270.3
+     - 291.8
+     - 322.0
+     - ``final_clocks.tcl``
    * - ``rx_clk``
      - TT
-     - 205.5
+     - 205.9
      - not measured
-     - 223.0
+     - 223.4
      - ``rib_blanker_TT.lib``
    * - ``rx_clk``
      - FF
-     - 157.9
-     - 170.9
-     - 190.8
-     - ``final_clocks.txt``
+     - 158.2
+     - 171.3
+     - 191.2
+     - ``final_clocks.tcl``
 
-At the tree stage of the same run (``cts_clocks.txt``, placement parasitics) the means were 420.6 ps and 309.8 ps at SS against the targets of 400 and 310 ps, and 246.0 and 180.5 ps at FF. The routed core_clk tree came out 33 ps below its estimate and the rx_clk tree 19 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[5]``), which is clocked ahead of its input registers on purpose.
+At the tree stage of the 1.0 build, which the ECO did not repeat (``build/rib_blanker/reports/cts_clocks.txt``, placement parasitics), the means were 420.6 ps and 309.8 ps at SS against the targets of 400 and 310 ps, and 246.0 and 180.5 ps at FF. The routed core_clk tree came out 31 ps below its estimate and the rx_clk tree 18 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[5]``), which is clocked ahead of its input registers on purpose.
 
 Top
 ~~~
 
-The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and sign-off's parasitics (``make check-clocks`` in the release 1.0 run); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
+The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and parasitics (``make check-clocks`` in the release 1.1 run); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +253,8 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
    * - ``core_clk``
      - SS
      - 493.0
-     - top 540.4, partitions 521.3 to 530.2
-     - 567.8
+     - top 540.4, partitions 523.5 to 532.4
+     - 567.6
      - ``check-clocks``
    * - ``core_clk``
      - TT
@@ -265,20 +265,20 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
    * - ``core_clk``
      - FF
      - 308.3
-     - top 348.7, partitions 328.7 to 336.5
-     - 372.0
+     - top 348.7, partitions 329.9 to 337.7
+     - 371.9
      - ``check-clocks``
    * - ``rx_clk0-3``
      - SS
-     - 429.5 to 430.4
-     - 438.7 to 439.7
-     - 449.9 to 450.8
+     - 430.1 to 431.0
+     - 439.3 to 440.3
+     - 450.5 to 451.4
      - ``check-clocks``
    * - ``rx_clk0-3``
      - FF
-     - 252.8 to 253.3
-     - 260.5 to 261.0
-     - 269.2 to 269.7
+     - 253.2 to 253.7
+     - 260.9 to 261.3
+     - 269.6 to 270.1
      - ``check-clocks``
    * - ``cfg_clk``
      - SS
@@ -293,7 +293,7 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
      - 364.7
      - ``check-clocks``
 
-Flat core_clk skew is 74.8 ps at SS and 63.7 ps at FF (at most 100 ps), and rx_clk skew 20.4 ps at SS (at most 80 ps). The port registers lie within 25.4 ps of their level's mean at SS and 19.2 ps at FF (plan 35 ps); sign-off's port skew at the top is 25.4 ps at SS against 47.05 ps. The top's registers stand 10 to 19 ps after the partitions' flops at SS and 12 to 20 ps at FF, since the partitions' trees shrink more from SS to FF than the top's (runs/known_risks.rst).
+Flat core_clk skew is 74.6 ps at SS and 63.6 ps at FF (at most 100 ps), and rx_clk skew 20.4 ps at SS (at most 80 ps). The port registers lie within 25.4 ps of their level's mean at SS and 18.7 ps at FF (plan 35 ps); sign-off's port skew at the top is 25.4 ps at SS against 47.05 ps. The top's registers stand 8 to 17 ps after the partitions' flops at SS and 11 to 19 ps at FF, since the partitions' trees shrink more from SS to FF than the top's (runs/known_risks.rst).
 
 Shift mode
 ----------
@@ -325,11 +325,11 @@ The 19 chains each have their own ports. ``scan_in[4p + k]`` and ``scan_out[4p +
      - source
    * - partition chain 0
      - core_clk
-     - 2,895
-     - ``build/rib_blanker/reports/stitch_chains.txt``
+     - 2,872
+     - ``build/eco/rib_blanker/reports/stitch_chains.txt``
    * - partition chain 1
      - core_clk
-     - 2,895
+     - 2,864
      - same
    * - partition chain 2
      - core_clk
@@ -370,12 +370,12 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - 915 / 60
      -
      - rx_clkP at ``u_blanker<p>/rx_clk``
-     - 582.4 / 20.5
+     - 518.3 / 7.4
    * - ``fftP_data``
      -
      - 470 / -25
      - core_clk
-     - 60.6 / 47.5
+     - 37.9 / 47.8
    * - ``eq_*``
      - 420 / -25
      - 420 / -25
@@ -397,7 +397,7 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - cfg_clk
      - 4,852.5 / 451.5
 
-The top's slacks come from the release 1.0 sign-off of the top (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's 1.0 views. ECO run 3 gave the register inputs that an input port reaches a delay cell each, because flat timing with the project's constraints counts the input budgets from a partition flop and read ``eq_ready``'s hold 6.6 ps worse than the views did (runs/known_risks.rst). The delay cell costs ``eq_ready`` setup, 7.9 ps at SS. Flat hold is now 1.9 ps at FF (runs/release_1_0.rst). The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from the release 1.1 sign-off of the top (``build/signoff/sunny_rib_eco/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's 1.1 views (``build/eco/views``). ECO run 3 gave the register inputs that an input port reaches a delay cell each, because flat timing with the project's constraints counts the input budgets from a partition flop and read ``eq_ready``'s hold 6.6 ps worse than the views did (runs/known_risks.rst). The delay cell costs ``eq_ready`` setup, 7.9 ps at SS. Flat hold is now 1.9 ps at FF (``make check-flat-timing`` in the release 1.1 run). The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -412,24 +412,24 @@ The top's slacks come from the release 1.0 sign-off of the top (``build/signoff/
      - 950 / 60
      -
      - rx_clk
-     - 532.0 / 7.8
+     - 524.4 / 7.7
    * - ``fft_data``
      -
      - 620 / -25
      - core_clk
-     - 8.6 / 34.2
+     - 10.7 / 33.5
    * - ``stat_ready``, ``ctl_*``, ``core_rst_n``
      - 555 / 20
      -
      - core_clk
-     - 51.1 / 1.4
+     - 49.0 / 2.1
    * - ``stat_valid``, ``stat_data``, ``stat_dropped``
      -
      - 555 / -25
      - core_clk
-     - 140.2 / 33.8
+     - 142.3 / 33.0
 
-The partition's slacks come from its release 1.0 sign-off (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
+The partition's slacks come from its release 1.1 sign-off (``build/signoff/rib_blanker_eco/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
 
 Pin order
 ---------
@@ -468,17 +468,17 @@ The drop budget is 3% of the supply, 0.75% inside a partition and 2.25% at the t
      - limit
      - run
    * - partition
-     - 63.5 (43.8 in macros)
-     - 0.33% (2.3 mV)
-     - 0.29%
+     - 63.6 (43.8 in macros)
+     - 0.34% (2.4 mV)
+     - 0.30%
      - 0.75%
-     - release 1.0 sign-off, ``build/signoff/rib_blanker/report.json``
+     - release 1.1 sign-off, ``build/signoff/rib_blanker_eco/report.json``
    * - top with partitions
-     - 275.7
+     - 276.0
      - 1.93% (13.5 mV in ``u_blanker0``)
      - 1.78% (12.5 mV)
      - 2.25%
-     - release 1.0 sign-off of the top (runs/release_1_0.rst)
+     - release 1.1 sign-off of the top, ``build/signoff/sunny_rib_eco/report.json``
 
 Sign-off feeds each net at every supply pin on the level's top supply layer (M6 in the partition, M9 at the top). The bump pattern is not modelled, so the top's drop is optimistic.
 
@@ -509,7 +509,7 @@ After any reset of a partition its link must send a marker before data is used. 
 Hold buffers
 ------------
 
-The limits are 8% of the cell area in the partition and 10% at the top. We ran ``make check-hold-buffers OWN_LEVELS=rib_blanker`` on ``build/rib_blanker/final.odb``, which found 1,577 buffers, 2.22% of 7,253.2 um2, and passed.
+The limits are 8% of the cell area in the partition and 10% at the top. ``make check-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the hold cells that ``repair_timing``, the post-route ECO and the 1.1 ECO add. On ``build/eco/rib_blanker/final.odb`` it found 1,581 buffers, 2.25% of 7,170.3 um2, and passed.
 
 .. list-table:: Partition, final database
    :header-rows: 1
@@ -520,9 +520,9 @@ The limits are 8% of the cell area in the partition and 10% at the top. We ran `
      - share of cell area
      - share of hold area
    * - scan links
-     - 399
-     - 40.7
-     - 0.56%
+     - 400
+     - 40.8
+     - 0.57%
      - 25.3%
    * - macro outputs
      - 0
@@ -550,9 +550,9 @@ The limits are 8% of the cell area in the partition and 10% at the top. We ran `
      - 0.04%
      - 1.6%
    * - register to register
-     - 1,101
-     - 112.4
-     - 1.55%
+     - 1,104
+     - 112.7
+     - 1.57%
      - 69.8%
    * - other
      - 0
@@ -560,12 +560,12 @@ The limits are 8% of the cell area in the partition and 10% at the top. We ran `
      - 0.00%
      - 0.0%
    * - all
-     - 1,577
-     - 160.9
-     - 2.22%
+     - 1,581
+     - 161.4
+     - 2.25%
      - 100.0%
 
-The top's table, from ``make check-hold-buffers`` on the top's final database in the release 1.0 run, with the partitions' pins seen from the top as a class of their own:
+The top's table comes from ``make check-hold-buffers`` on the top's final database, which release 1.1 keeps from 1.0. The partitions' pins, seen from the top, are a class of their own. The 1.0 record (runs/release_1_0.rst) gave 1,563 buffers, because the check then left out the 9 delay cells that ECO run 3 gave the register inputs behind the top's input ports.
 
 .. list-table:: Top
    :header-rows: 1
@@ -579,7 +579,7 @@ The top's table, from ``make check-hold-buffers`` on the top's final database in
      - 351
      - 35.8
      - 0.54%
-     - 22.5%
+     - 22.4%
    * - macro outputs
      - 0
      - 0.0
@@ -594,12 +594,12 @@ The top's table, from ``make check-hold-buffers`` on the top's final database in
      - 342
      - 34.9
      - 0.52%
-     - 21.9%
+     - 21.8%
    * - top ports
-     - 148
-     - 15.0
+     - 157
+     - 15.6
      - 0.23%
-     - 9.4%
+     - 9.7%
    * - resets
      - 0
      - 0.0
@@ -614,16 +614,16 @@ The top's table, from ``make check-hold-buffers`` on the top's final database in
      - 519
      - 53.0
      - 0.80%
-     - 33.2%
+     - 33.1%
    * - other
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - all
-     - 1,563
-     - 159.5
-     - 2.39%
+     - 1,572
+     - 160.0
+     - 2.40%
      - 100.0%
 
 The first routed top (commit 9373f7e) had 7,215 hold buffers, 10.30% of its cell area: 3,104 of them on the rx inputs, whose budgets then counted from the ideal edge.
@@ -633,7 +633,7 @@ Estimates
 
 The kit's SRAM macros have a typical view only. The constraints derate the macros' cell delays by 10% both ways (0.90 early, 1.10 late) at every corner, and the power and drop analyses use their typical power with the additions above. The following figures rest on those models and are estimates:
 
-- every slack on a path that starts or ends at a macro, among them the partition's rx hold into the register file (7.8 ps at FF)
+- every slack on a path that starts or ends at a macro, among them the partition's rx hold into the register file (7.7 ps at FF)
 - the macro clock pin insertions, which set the least core_clk latency of the partition
 - the power and drop figures of both levels, of which the macros are most of the power
 - the top's timing through the partition views, which contain the partition's macro paths

@@ -790,5 +790,5 @@ The partition aims its trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with
      - sign-off ``clocks`` at both levels
    * - hold buffers, share of cell area
      - 8% and 10%
-     - partition 2.22%, top 2.39%
-     - ``scripts/hold_buffers.tcl``, runs/top_third_pass.rst
+     - partition 2.25%, top 2.40% (release 1.1)
+     - ``scripts/hold_buffers.tcl``, runs/release_1_1.rst

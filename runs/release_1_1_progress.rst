@@ -1,7 +1,7 @@
 Release 1.1: threshold ECO, runs before the release run
 =======================================================
 
-Release 1.1 changes the ``THRESH`` encoding to an exponent and a mantissa, so that a threshold reaches 15,872 times the floor (specification, Detection threshold). The released RTL and the scripts that build 1.0 are unchanged. The RTL and test changes are patches under eco/ that ``make eco-src`` applies to a copy in build/eco/src. These runs were made in the working checkout on the 1.0 databases of the release run (runs/release_1_0.rst, hashes equal). None of them is a release run, and 1.1 is not signed off.
+Release 1.1 changes the ``THRESH`` encoding to an exponent and a mantissa, so that a threshold reaches 15,872 times the floor (specification, Detection threshold). The released RTL and the scripts that build 1.0 are unchanged. The RTL and test changes are patches under eco/ that ``make eco-src`` applies to a copy in build/eco/src. These runs were made in the working checkout on the 1.0 databases of the release run (runs/release_1_0.rst, hashes equal). None of them is a release run. The release run that signed off 1.1 is in runs/release_1_1.rst.
 
 Function
 --------
@@ -156,7 +156,7 @@ Every own check passed on the ECO databases (``make check-own`` with the ECO's i
 Before and after
 ----------------
 
-runs/before_after_1_1.rst holds the whole table (``make before-after``, written by ``scripts/before_after.py`` from the runs above and the 1.0 release run). The figures that move by more than 2% or 5 ps:
+runs/before_after_1_1.rst holds the whole table (``make before-after``, written by ``scripts/before_after.py``), now from the 1.1 release run against the 1.0 release run. The figures below were read from the runs above, which gave the same values, except the flow times and the recounted hold buffers. The figures that move by more than 2% or 5 ps:
 
 - Synthesis cells of the detector, -2.9%: the second 36-bit partial product is gone.
 - Partition shift setup at SS, -10.2 ps: the same path as in 1.0 (``rx_valid`` to ``u_fifo.side_kind[14][0]_reg``), with 4.6 ns to spare. The router moved wires of untouched nets, 3,948 in all.
@@ -170,5 +170,5 @@ Flat hold in shift mode at FF fell from 1.9 to 0.4 ps (not marked, since it move
 Open
 ----
 
-- The 1.1 release run from a clean checkout with ``RELEASE=1``, and the hand-off and before-and-after table of that run. The runs above were made in the working checkout on the 1.0 databases of the 1.0 release run, which now rebuild with the reproduction fixes.
+- None for the release itself. The runs above were made in the working checkout on the 1.0 databases of the 1.0 release run. The release run from a clean checkout of commit 7e0807a gave the same figures and is recorded in runs/release_1_1.rst, with the before-and-after table in runs/before_after_1_1.rst now made from it.
 - Flat shift hold of 0.4 ps at FF on the receive FIFO's Gray pointer (above).
