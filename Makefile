@@ -95,26 +95,44 @@ lint:
 	$(YOSYS) -q -p "read_slang --top sunny_rib --ignore-assertions $(RTL) $(MODELS)"
 
 # TESTBENCH
+# The runs of the sign-off bench (designs/*.json). A joined case follows the one before it in
+# the same run, after a full reset of the design. A run passes only with exit status 0,
+# BENCH PASS and no BENCH FAIL.
 BENCH_DIR := build/bench
-BENCH_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
+BENCH_RUNS := \
+  "+case=workload" \
+  "+case=saturation" \
+  "+case=pulses" \
+  "+case=floor" \
+  "+case=links" \
+  "+case=reset_core" \
+  "+case=reset_rx" \
+  "+case=reset_cfg,thresholds" \
+  "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7" \
+  "+case=backpressure" \
+  "+case=cfg,rewrites" \
+  "+case=reset_marker,uplink"
 
 bench:
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -Irtl -Itb --top-module sunny_rib_tb \
 	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
-	  --Mdir $(BENCH_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(RTL) $(MODELS)
-	@[ -n "$(BENCH_CASES)" ] || { echo "no cases under tests/cases"; exit 1; }
-	@passed=0; failed=0; \
-	for name in $(BENCH_CASES); do \
-	  timeout 30m $(BENCH_DIR)/obj/Vsunny_rib_tb +case=$$name > $(BENCH_DIR)/$$name.log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$$name.log; then \
-	    echo "$$name: pass"; passed=$$((passed + 1)); \
+	  --Mdir $(BENCH_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(RTL) $(MODELS) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	@passed=0; failed=0; total_start=$$(date +%s); \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+case=//; s/ .*//; s/,/+/g'); \
+	  start=$$(date +%s); \
+	  timeout 10m $(BENCH_DIR)/obj/Vsunny_rib_tb $$run +period_ns=0.941 > $(BENCH_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$$name.log \
+	     && ! grep -q "^BENCH FAIL" $(BENCH_DIR)/$$name.log; then \
+	    printf '%-28s pass %4d s\n' "$$name" "$$(( $$(date +%s) - start ))"; passed=$$((passed + 1)); \
 	  else \
-	    echo "$$name: FAIL"; tail -5 $(BENCH_DIR)/$$name.log; failed=$$((failed + 1)); \
+	    printf '%-28s FAIL %4d s\n' "$$name" "$$(( $$(date +%s) - start ))"; tail -5 $(BENCH_DIR)/$$name.log; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "bench: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "bench: $$passed passed, $$failed failed in $$(( $$(date +%s) - total_start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 clean-flow:
 	rm -rf build/rib_blanker build/sunny_rib build/check
@@ -123,72 +141,37 @@ clean-flow:
 include flow/back.mk
 include flow/eco.mk
 
-# RELEASE 1.1 ECO
-include flow/detector_eco.mk
-include flow/eco_bench.mk
-include flow/eco_partition.mk
-include flow/eco_top.mk
-include flow/eco_formal.mk
-
 # OWN SIGN-OFF SCRIPTS
 include scripts/checks.mk
-include scripts/before_after.mk
 
 # HAND-OFF
 include flow/handoff.mk
 
-# RELEASE 1.0 SIGN-OFF
-# Both levels to GDS, then the sign-off command at each level and the own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did. Under
-# make -j 2 the partition's sign-off runs while the top is built.
-.PHONY: signoff-1.0 signoff-rib_blanker signoff-sunny_rib
-signoff-rib_blanker: rib_blanker-views
-	@mkdir -p build/signoff
-	timeout 3h signoff run signoff/rib_blanker.toml -j 4 --out build/signoff/rib_blanker; echo $$? > build/signoff/status.rib_blanker
-
-signoff-sunny_rib: sunny_rib-final
-	@mkdir -p build/signoff
-	timeout 3h signoff run signoff/sunny_rib.toml -j 4 --out build/signoff/sunny_rib; echo $$? > build/signoff/status.sunny_rib
-
-signoff-1.0: signoff-rib_blanker signoff-sunny_rib
-	$(MAKE) -k check-own; echo $$? > build/signoff/status.own
-	@cat build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
-	@! grep -qv '^0$$' build/signoff/status.rib_blanker build/signoff/status.sunny_rib build/signoff/status.own
-
-# RELEASE 1.1 SIGN-OFF
-# 1.0 to GDS at both levels, the partition's ECO while the top's 1.0 database is built, then
-# the top's ECO stage. Each ECO configuration runs once: the partition's, then the top's,
-# which reads the partition's report, beside the own checks on the ECO databases. Every
-# sign-off part runs even when an earlier one fails, and the target fails if any did.
-# RELEASE=1 gives the release run (--release). RECORD=1 writes the runs' figures to
-# runs/signoff.csv, which sign-off's record check compares later runs with. Meant for make -j 3.
+# SIGN-OFF
+# Both levels to GDS, then the sign-off command at each level and the own checks. The top's
+# run reads the partition's report, so it starts once the partition's run ends, beside the
+# own checks, which take the top's extraction from the flow. Every part runs even when an
+# earlier one fails, and the target fails if any did. RELEASE=1 gives the release run
+# (--release). RECORD=1 writes the figures to runs/signoff.csv, which sign-off's record check
+# compares later runs with. Meant for make -j 3.
 RELEASE ?=
 RECORD ?=
 SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release) $(if $(filter 1 yes,$(RECORD)),--record)
-ECO_SIGNOFF := build/signoff
-OWN_ECO_VARS := OWN_DIR=build/own_checks_eco OWN_RTL=build/eco/src/rtl OWN_VIEWS=build/eco/views \
-  OWN_DB_rib_blanker=build/eco/rib_blanker/final.odb OWN_DB_sunny_rib=build/eco/sunny_rib/final.odb \
-  OWN_NETLIST_rib_blanker=build/eco/rib_blanker/final.v OWN_NETLIST_sunny_rib=build/eco/sunny_rib/final.v \
-  OWN_CHAINS_rib_blanker=build/eco/rib_blanker/reports/stitch_chains.txt \
-  OWN_SIGNOFF_rib_blanker=$(ECO_SIGNOFF)/rib_blanker_eco OWN_SIGNOFF_sunny_rib=build/eco/sunny_rib/no_signoff_extraction \
-  OWN_FINAL_rib_blanker=build/eco/rib_blanker OWN_FINAL_sunny_rib=build/eco/sunny_rib
+SIGNOFF_DIR := build/signoff
 
-.PHONY: signoff signoff-eco-rib_blanker signoff-eco-sunny_rib check-own-eco
-signoff-eco-rib_blanker: eco-rib_blanker-views eco-rib_blanker-frozen-check
-	@mkdir -p $(ECO_SIGNOFF)
-	timeout 3h signoff run signoff/rib_blanker_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/rib_blanker_eco; echo $$? > $(ECO_SIGNOFF)/status.rib_blanker_eco
+.PHONY: signoff signoff-rib_blanker signoff-sunny_rib check-own-signoff
+signoff-rib_blanker: rib_blanker-views
+	@mkdir -p $(SIGNOFF_DIR)
+	timeout 3h signoff run signoff/rib_blanker.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rib_blanker; echo $$? > $(SIGNOFF_DIR)/status.rib_blanker
 
-# The top's sign-off needs the partition's report, and starts once the partition's run ends.
-signoff-eco-sunny_rib: eco-sunny_rib-final signoff-eco-rib_blanker
-	@mkdir -p $(ECO_SIGNOFF)
-	timeout 3h signoff run signoff/sunny_rib_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/sunny_rib_eco; echo $$? > $(ECO_SIGNOFF)/status.sunny_rib_eco
+signoff-sunny_rib: sunny_rib-final signoff-rib_blanker
+	@mkdir -p $(SIGNOFF_DIR)
+	timeout 3h signoff run signoff/sunny_rib.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sunny_rib; echo $$? > $(SIGNOFF_DIR)/status.sunny_rib
 
-# The partition's extraction is sign-off's; the top's is the flow's, since the top's sign-off
-# runs at the same time.
-check-own-eco: eco-sunny_rib-final signoff-eco-rib_blanker
-	@mkdir -p $(ECO_SIGNOFF)
-	$(MAKE) -k check-own $(OWN_ECO_VARS); echo $$? > $(ECO_SIGNOFF)/status.own_eco
+check-own-signoff: sunny_rib-final signoff-rib_blanker
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) -k check-own OWN_SIGNOFF_sunny_rib=build/sunny_rib/no_signoff_extraction; echo $$? > $(SIGNOFF_DIR)/status.own
 
-signoff: signoff-eco-rib_blanker signoff-eco-sunny_rib check-own-eco
-	@cd $(ECO_SIGNOFF) && for part in rib_blanker_eco sunny_rib_eco own_eco; do echo "$$part: exit $$(cat status.$$part)"; done
-	@! grep -qv '^0$$' $(ECO_SIGNOFF)/status.rib_blanker_eco $(ECO_SIGNOFF)/status.sunny_rib_eco $(ECO_SIGNOFF)/status.own_eco
+signoff: signoff-rib_blanker signoff-sunny_rib check-own-signoff
+	@cd $(SIGNOFF_DIR) && for part in rib_blanker sunny_rib own; do echo "$$part: exit $$(cat status.$$part)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_DIR)/status.rib_blanker $(SIGNOFF_DIR)/status.sunny_rib $(SIGNOFF_DIR)/status.own

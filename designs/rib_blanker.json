@@ -69,11 +69,11 @@
       "+case=links",
       "+case=reset_core",
       "+case=reset_rx",
-      "+case=reset_cfg",
+      "+case=reset_cfg,thresholds",
       "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+case=backpressure",
-      "+case=cfg",
-      "+case=reset_marker"
+      "+case=cfg,rewrites",
+      "+case=reset_marker,uplink"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,10 +9,10 @@ HANDOFF_OPENROAD := timeout 30m openroad -exit -no_init -threads 4
 HANDOFF_STA := timeout 60m sta -no_init -no_splash -threads 4 -exit
 # Release 1.1 by default: the ECO databases and their sign-off runs. For release 1.0, set
 # HANDOFF_FINAL_<level>=build/<level> and HANDOFF_SIGNOFF_<level>=build/signoff/<level>.
-HANDOFF_FINAL_rib_blanker ?= build/eco/rib_blanker
-HANDOFF_FINAL_sunny_rib ?= build/eco/sunny_rib
-HANDOFF_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker_eco
-HANDOFF_SIGNOFF_sunny_rib ?= build/signoff/sunny_rib_eco
+HANDOFF_FINAL_rib_blanker ?= build/rib_blanker
+HANDOFF_FINAL_sunny_rib ?= build/sunny_rib
+HANDOFF_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker
+HANDOFF_SIGNOFF_sunny_rib ?= build/signoff/sunny_rib
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

@@ -1123,7 +1123,7 @@ def main():
     global CASES, RELEASE
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("cases", nargs="*", help="cases to write (all of the release by default)")
-    parser.add_argument("--release", choices=rm.RELEASES, default="1.0",
+    parser.add_argument("--release", choices=rm.RELEASES, default="1.1",
                         help="detector release whose THRESH format and compare the cases use")
     parser.add_argument("--root", default=CASES, help="folder that receives one folder per case")
     args = parser.parse_args()
