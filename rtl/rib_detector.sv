@@ -191,7 +191,7 @@ module rib_detector #(
       average4 <= average3;
       floor4 <= floor3;
       settling4 <= count3 < ctl_settle;
-      if (fill_pipe[3] || count3 >= ctl_settle)
+      if (fill_pipe[3] || count3 == 16'hFFFF)
         count4 <= count3;
       else
         count4 <= count3 + 16'd1;
