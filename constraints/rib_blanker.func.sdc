@@ -86,8 +86,8 @@ set read_pointer_sync [flops_driving u_fifo.u_read_gray_sync.meta*]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
-# Clear acknowledge, clear demand and the core reset level change at most once in several rx_clk cycles, and each enters a two-flop synchroniser.
-set rx_side_sync [flops_driving {u_fifo.u_ack_sync.meta u_fifo.u_demand_sync.meta u_fifo.u_core_reset_sync.meta}]
+# Clear acknowledge and the core reset level change at most once in several rx_clk cycles, and each enters a two-flop synchroniser.
+set rx_side_sync [flops_driving {u_fifo.u_ack_sync.meta u_fifo.u_core_reset_sync.meta}]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_side_sync
 set_false_path -hold -from [get_clocks core_clk] -to $rx_side_sync
 
@@ -96,7 +96,7 @@ set core_side_sync [flops_driving {u_fifo.u_write_gray_sync.meta* u_fifo.u_reque
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to $core_side_sync
 set_false_path -hold -from [get_clocks rx_clk] -to $core_side_sync
 
-# The marker and fill side band is written on rx_clk at least two core cycles before its write pointer reaches the core side, so one core period bounds it.
-set side_band [flops_driving {u_align.word_marker u_align.word_fill u_align.word_first}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to $side_band
-set_false_path -hold -from [get_clocks rx_clk] -to $side_band
+# The side band (entry kind and counted flag) is written on rx_clk at least two core cycles before its write pointer reaches the core side, so one core period bounds it.
+set side_band [get_cells {u_fifo.side_kind*_reg u_fifo.side_counted*_reg}]
+set_max_delay 941 -ignore_clock_latency -from $side_band -to [get_clocks core_clk]
+set_false_path -hold -from $side_band -to [get_clocks core_clk]

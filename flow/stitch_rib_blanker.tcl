@@ -122,7 +122,7 @@ proc chain_order {flops start_x band} {
 # parity of each chain. A chain never ends on the first stage of a synchroniser, which
 # would put the metastable node on a port, nor on a register that another domain reads
 # through a listed crossing, which would add the port as a second reader.
-set chain_end_avoid {*meta* u_fifo.side_kind* u_fifo.write_gray* u_fifo.read_gray* u_fifo.clear_* u_fifo.drop_toggle*}
+set chain_end_avoid {*meta* u_fifo.side_kind* u_fifo.side_counted* u_fifo.write_gray* u_fifo.read_gray* u_fifo.clear_* u_fifo.drop_toggle*}
 proc avoided_end {name} {
   foreach pattern $::chain_end_avoid {
     if {[string match $pattern $name]} {

@@ -96,7 +96,7 @@ reason = "link reset pin, synchronised in the rx_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.clear_request*", "u_fifo.clear_ack*", "u_fifo.clear_demand*", "u_fifo.drop_toggle*"]
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.clear_request*", "u_fifo.clear_ack*", "u_fifo.drop_toggle*"]
 modes = ["func"]
 reason = "Gray pointers, clear handshake and drop toggle of the receive FIFO, each into a two-flop synchroniser"
 
@@ -110,9 +110,9 @@ reason = "core reset level seen by the rx side of the receive FIFO"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.side_kind*"]
+from = ["u_fifo.side_kind*", "u_fifo.side_counted*"]
 modes = ["func"]
-reason = "marker and fill side band of the receive FIFO, read on core_clk once the synchronised write pointer covers the entry"
+reason = "entry kind and counted flag of the receive FIFO, read on core_clk once the synchronised write pointer covers the entry"
 
 # The rx_clk chain ends on a register of the FIFO's rx side, and the port that it drives is
 # read by the tester in shift mode alone.
