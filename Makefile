@@ -64,7 +64,7 @@ sunny_rib-floorplan: rib_blanker-abstract
 # One session per corner, because a session with several corners loaded gives every view
 # the slow clock-to-output.
 rib_blanker-abstract: rib_blanker-place
-	$(call stage,rib_blanker,5_abstract,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl $(FUNC_SDC_rib_blanker) flow/abstract.tcl build/rib_blanker/4_place.odb,build/rib_blanker/rib_blanker_FF.lib,\
+	$(call stage,rib_blanker,5_abstract,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl flow/timing_libs.tcl flow/pin_limits.tcl $(FUNC_SDC_rib_blanker) flow/abstract.tcl build/rib_blanker/4_place.odb,build/rib_blanker/rib_blanker_FF.lib,\
 	  for corner in SS TT FF; do LEVEL=rib_blanker CORNER=$$corner FUNC_SDC=$(FUNC_SDC_rib_blanker) $(OPENROAD) flow/abstract.tcl || exit 1; done)
 
 # CHECKS

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/pin_limits.tcl
 set corner $::env(CORNER)
 load_design $out/4_place.odb $corner
 
@@ -29,6 +30,7 @@ set text [regsub -all $latency $text {\10.00000\20.00000\3}]
 set fh [open $view w]
 puts -nonewline $fh $text
 close $fh
+limit_view_file $view $corner
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

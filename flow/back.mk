@@ -38,7 +38,10 @@ sunny_rib-cts: rib_blanker-views
 
 # ROUTED PARTITION VIEWS
 # One session per corner, because a session with several corners loaded gives the fast
-# view the slow clock-to-output and hides hold misses at the top.
+# view the slow clock-to-output and hides hold misses at the top. flow/views.tcl measures
+# the view's checks and clock-to-output arcs again with the top's derates, and gives each
+# input pin the kit's transition limit (flow/pin_limits.tcl).
 rib_blanker-views: rib_blanker-final
-	$(call stage,rib_blanker,views,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl $(FUNC_SDC_rib_blanker) flow/views.tcl build/rib_blanker/final.odb build/rib_blanker/final.spef,build/views/rib_blanker/rib_blanker_FF.lib,\
-	  for corner in SS TT FF; do LEVEL=rib_blanker CORNER=$$corner FUNC_SDC=$(FUNC_SDC_rib_blanker) $(BACK_OPENROAD) flow/views.tcl || exit 1; done)
+	$(call stage,rib_blanker,views,flow/platform.tcl flow/settings_rib_blanker.tcl flow/load.tcl flow/timing_libs.tcl flow/pin_limits.tcl $(FUNC_SDC_rib_blanker) $(FUNC_SDC_sunny_rib) flow/views.tcl build/rib_blanker/final.odb build/rib_blanker/final.spef,build/views/rib_blanker/rib_blanker_FF.lib,\
+	  for corner in SS TT FF; do LEVEL=rib_blanker CORNER=$$corner DB=build/rib_blanker/final.odb SPEF=build/rib_blanker/final.spef \
+	    VIEW_DIR=build/views/rib_blanker FUNC_SDC=$(FUNC_SDC_rib_blanker) TOP_SDC=$(FUNC_SDC_sunny_rib) $(BACK_OPENROAD) flow/views.tcl || exit 1; done)

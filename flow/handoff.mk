@@ -7,8 +7,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_OPENROAD := timeout 30m openroad -exit -no_init -threads 4
 HANDOFF_STA := timeout 60m sta -no_init -no_splash -threads 4 -exit
-# Release 1.1 by default: the ECO databases and their sign-off runs. For release 1.0, set
-# HANDOFF_FINAL_<level>=build/<level> and HANDOFF_SIGNOFF_<level>=build/signoff/<level>.
+# The final databases of the flow and the sign-off runs of make signoff, by default.
 HANDOFF_FINAL_rib_blanker ?= build/rib_blanker
 HANDOFF_FINAL_sunny_rib ?= build/sunny_rib
 HANDOFF_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker
@@ -32,13 +31,13 @@ handoff:
 handoff_spef = $$(spef=$(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; [ -f $$spef ] || spef=$(HANDOFF_DIR)/$(1)/$(1).spef; echo $$spef)
 
 # LEVEL VIEWS
-# The partition's Liberty views and abstract are written here by flow/views_1_1.tcl, each
+# The partition's Liberty views and abstract are written here by flow/views.tcl, each
 # corner in a session of its own. The top's abstract is written here too.
 handoff_abstract_rib_blanker = \
   for corner in $(HANDOFF_CORNERS); do \
     LEVEL=rib_blanker CORNER=$$corner DB=$$final/final.odb SPEF=$(call handoff_spef,rib_blanker) VIEW_DIR=$$out \
       FUNC_SDC=$(HANDOFF_CONSTRAINTS)/rib_blanker.func.sdc TOP_SDC=$(HANDOFF_CONSTRAINTS)/sunny_rib.func.sdc \
-      $(HANDOFF_OPENROAD) flow/views_1_1.tcl > $$logs/views_$$corner.log 2>&1 && [ -s $$out/rib_blanker_$$corner.lib ] \
+      $(HANDOFF_OPENROAD) flow/views.tcl > $$logs/views_$$corner.log 2>&1 && [ -s $$out/rib_blanker_$$corner.lib ] \
       && echo "rib_blanker: rib_blanker_$$corner.lib, $$(grep '^view:' $$logs/views_$$corner.log | cut -d, -f2-)" \
       || { echo "Error: rib_blanker: no $$corner view written, log $$logs/views_$$corner.log"; failed=1; }; \
   done; \
