@@ -108,10 +108,10 @@ Receive links
 
 Each link delivers one word per ``rx_clk`` cycle while ``rxP_valid`` is high. A frame is four words (antennas 0-3, 4-7, 8-11, 12-15). ``rxP_marker`` is high on word 0 of the frame that starts a symbol.
 
-- After any reset of the partition (its ``rx_rst_n``, or ``core_rst_n``), words are dropped until the first word with ``rxP_marker`` high. Dropped words are counted in ``RXDROP``.
+- After any reset of the partition (its ``rx_rst_n``, or ``core_rst_n``), words are dropped until the first word with ``rxP_marker`` high. Dropped words are counted in ``RXDROP``. Words that arrive while the link reset is in effect are counted. Words that arrive during a core reset are not, because ``RXDROP`` is held at 0.
 - From that marker on, every ``rx_clk`` cycle is one word position. A cycle with ``rxP_valid`` low is taken as a lost word: its samples reach the FFT as zero, with the fill flag set. The frame position and the delay therefore hold across a gap.
 - A marker on a word other than word 0 ends the current frame early. The rest of that frame is filled, and the marker word starts a new frame.
-- The link must not run faster than the partition reads: at most one word every two core cycles on average. If the receive FIFO is full, the word is dropped and counted, and the partition drops words until the next marker. The frame cut there is filled, and the detector keeps its state, since an overflow is not a restart.
+- The link must not run faster than the partition reads: at most one word every two core cycles on average, counting the filled positions of a frame cut by a marker as words. If the receive FIFO is full, the word is dropped and counted, and the partition drops words until the next marker. The frame cut there is filled, and the detector keeps its state, since an overflow is not a restart. A marker still in the delay line may be lost, and the symbols on either side of it then leave as one.
 
 A symbol is at least 320 and at most 8,191 + prefix instants long.
 
@@ -182,7 +182,7 @@ Each beat is scaled by the combined factor ``c`` of its tag. For each lane, with
 
 A tag's factor is valid from the moment its last ``eq_`` word is first offered. A beat whose tag has no valid factor passes unscaled (``c`` = 32768) and is counted in ``UNSCALED``. Tags 28 to 31 are never valid.
 
-When a symbol is dropped, the factor of the older symbol under the same tag is kept for that older symbol's LLRs. It is made invalid at the first accepted beat with ``tlast`` high under that tag, or at once if such a beat has already been accepted since the older factor was stored. Later beats under that tag then pass unscaled until a new symbol with that tag is stored.
+A tag's factor stays valid until a newer symbol under the tag is stored or dropped. The older factor then serves the older symbol's LLRs until the first accepted beat with ``tlast`` high under that tag, or ends at once if such a beat was accepted after the older factor was stored. Later beats under the tag pass unscaled until the newer symbol's factor is valid.
 
 The order between a tag's factor becoming valid and a beat of that tag arriving is free: a beat accepted before the factor is valid passes unscaled. The demapper is expected to send a symbol's LLRs after its ``eq_`` words.
 
@@ -268,7 +268,7 @@ An access is a four-phase handshake on ``cfg_clk``. The requester sets ``cfg_wri
 
 Other indices read 0 and ignore writes. Bits not listed read 0. Fields of a register with fewer averages than three are stored but unused.
 
-A write to a detector register takes effect on every antenna within 8 core cycles of ``cfg_ack`` rising. Which sample is the first to see it is free. ``PREFIX`` and ``LONGPOS`` are read at each lead close for the next symbol, so a write takes effect from the second symbol after it. The symbol of tag 0 uses the prefix that the reset values select for slot position 0. ``COLLECT`` takes effect at the next window.
+A write to a detector register takes effect on every antenna within 8 core cycles of ``cfg_ack`` rising. Which sample is the first to see it is free. ``PREFIX`` and ``LONGPOS`` are read at the first close of each collection window for the symbol that starts there, so a write takes effect from the first symbol that starts after it. The symbol of tag 0 uses the prefix that the reset values select for slot position 0. ``COLLECT`` takes effect at the next window.
 
 Detection threshold
 -------------------
@@ -381,7 +381,7 @@ Each reset is active low and is synchronised in its own domain by two flops and 
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core_clk register of the top and the partitions returns to its reset value: registers, counters, tags, factor table and store state, detector state. Each receive FIFO clears both pointers with its rx side, which drops words until the next marker. ``llr_in_tready`` falls one cycle before the reset reaches the LLR pipeline, so no accepted beat is lost inside it; beats inside the pipeline are discarded. ``eq_valid``, ``llr_out_tvalid`` and every FFT valid are low during the reset. ``cfg_ack`` and ``cfg_rdata`` keep their value until ``cfg_req`` falls, and a request waits until the reset has ended.
+     - Every core_clk register of the top and the partitions returns to its reset value: registers, counters, tags, factor table and store state, detector state. The core side of each receive FIFO discards the words that it holds or that arrive during the reset, and then drops words until the next marker. A marker that arrives while the core reset is in effect may be taken or dropped. From the first rx_clk cycle after the reset ends, the next marker is taken. ``llr_in_tready`` falls one cycle before the reset reaches the LLR pipeline, so no accepted beat is lost inside it; beats inside the pipeline are discarded. ``eq_valid``, ``llr_out_tvalid`` and every FFT valid are low during the reset. ``cfg_ack`` and ``cfg_rdata`` keep their value until ``cfg_req`` falls, and a request waits until the reset has ended. An access in flight when the reset takes effect is performed either before it, and a written register is then cleared, or after it.
    * - ``rx_rst_nP``
      - Partition P's rx side is reset and its FIFO clears both pointers, so words in flight are lost. The core side fills the rest of the current frame, abandons the open symbol (no close), and restarts its noise-floor settling at the first marker after the reset. The fill pairs of the cut frame still push out the pairs that entered 256 instants before them, with their own samples. From the first marker after the reset the FFT output stays invalid until that marker leaves the delay line, so the samples that waited in the delay line across the reset never reach the FFT. Other partitions and the top are not affected; the partition's closes are missing from the top until it closes again.
    * - ``cfg_rst_n``

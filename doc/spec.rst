@@ -26,7 +26,7 @@ Rates
    * - slot
      - 14 symbols
 
-A partition handles one antenna pair per core cycle. Eight pairs make an instant, so one instant takes at least 8 core cycles against 8.65 available. The saturation test runs the links at 531.25 MHz, where input equals that capacity.
+A partition handles one antenna pair per core cycle. Eight pairs make an instant, so one instant takes at least 8 core cycles against 8.65 available. The saturation test runs the links at 531.25 MHz with uncut frames, where input equals that capacity.
 
 Function
 --------
@@ -97,7 +97,7 @@ Instants are numbered per partition. An active sample at instant ``a`` blanks it
 
 Each antenna keeps its blanking as merged intervals ``[onset - 128, last active + H]``. A new active sample at ``a`` extends the newest interval when ``a - 128 <= end + 1``, and otherwise opens a new one. Intervals that open further apart than ``129 + H`` stay separate. Because a sample is checked 256 instants after it entered and every interval spans at least 129 instants, at most two intervals are pending per antenna, so a two-entry queue is exact. If a third would be needed the newest two are merged, which can only blank more.
 
-Fill samples are tracked the same way, per word position (pairs ``2w`` and ``2w + 1``), as runs of consecutive fill instants in a two-entry queue. A fill instant extends the newest run when it follows that run's end directly, and otherwise opens a new one. A third run within 256 instants merges with the newest, so the instants between them are also reported as fill and zeroed. That needs three separate link faults within 2 us.
+Fill samples are tracked the same way, per word position (pairs ``2w`` and ``2w + 1``), as runs of consecutive fill instants in a two-entry queue. A fill instant extends the newest run when it follows that run's end directly, and otherwise opens a new one. A third run that starts less than 256 instants after the oldest run's last instant merges with the newest, so the instants between them are also reported as fill and zeroed. That needs three separate link faults within 2 us.
 
 Delay line and output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -109,7 +109,7 @@ After a core reset, and from the first marker after a link reset, the partition 
 Symbol statistics
 ~~~~~~~~~~~~~~~~~
 
-A symbol runs from an instant with a marker to the instant before the next marker, counted where the samples leave the delay line. ``i`` is the instant's index within its symbol. The FFT window is the instants with ``i >= prefix``, where ``prefix`` is the partition's ``ctl_prefix`` when that instant leaves.
+A symbol runs from an instant with a marker to the instant before the next marker, counted where the samples leave the delay line. ``i`` is the instant's index within its symbol. The FFT window is the instants with ``i >= prefix``, where ``prefix`` is the symbol's own prefix, which the top sets at the first close of the collection window where the symbol starts (see Partition edge).
 
 For each antenna and symbol:
 
@@ -156,7 +156,7 @@ The pipeline runs south to north.
    * - module
      - function
    * - ``rib_rx_fifo``
-     - 64 entries of 128 bits in two ``fakeregfile_64x64`` (through ``rib_regfile_64x64``), written on rx_clk and read on core_clk. Gray pointers and two-flop synchronisers. Marker and fill bits travel as side-band flops that share the pointers. The rx side synchronises ``rx_rst_n``, waits for the first marker, then writes one entry every rx_clk cycle: the word, or a fill entry when ``rx_valid`` is low. Either side's reset clears both pointers through a handshake.
+     - 64 entries of 128 bits in two ``fakeregfile_64x64`` (through ``rib_regfile_64x64``), written on rx_clk and read on core_clk. Gray pointers and two-flop synchronisers. Marker and fill bits travel as side-band flops that share the pointers. The rx side synchronises ``rx_rst_n``, waits for the first marker, then writes one entry every rx_clk cycle: the word, or a fill entry when ``rx_valid`` is low. A link reset clears both pointers through a handshake that completes while the reset is held. During a core reset the core side reads and discards every entry, and after it discards entries up to the next marker.
    * - ``rib_frame_align``
      - Reads one entry every two cycles and unpacks it into two pairs. It counts word positions, fills the rest of a frame cut by a link reset or an early marker with fill pairs, and marks the first pair after a restart.
    * - ``rib_power``
@@ -166,7 +166,7 @@ The pipeline runs south to north.
    * - ``rib_mask``
      - Per-antenna two-entry interval queues, written with each pair's active flags and read for the pair that leaves the delay line. Fill runs are kept the same way, in a two-entry queue for each word position.
    * - ``rib_delay_line``
-     - Eight ``fakeram_256x64`` (through ``rib_ram_256x64``). Bank b holds pair b, word ``n mod 256`` holds instant n. The bank is read at the cycle the new pair arrives and written in the next cycle at the same word. The marker position is a register, since at most one marker is in the line.
+     - Eight ``fakeram_256x64`` (through ``rib_ram_256x64``). Bank b holds pair b, word ``n mod 256`` holds instant n. The bank is read at the cycle the new pair arrives and written in the next cycle at the same word. The marker position is a register, since at most one marker is in the line when there has been no overflow.
    * - ``rib_output``
      - Zeroing, the FFT word, the per-antenna accumulators for ``N``, ``B`` and ``P``, the holding set of 16 records and the ``stat_`` port.
    * - ``rib_ctl_capture``
@@ -243,14 +243,14 @@ Every ``stat_`` and ``ctl_`` bit is registered on both sides of the edge.
      - ``HANGOVER``
    * - ``ctl_prefix[12:0]``
      - in
-     - prefix of the symbol now leaving the delay line
+     - prefix of the symbol that starts at the window's first close
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - chains 0-2 on core_clk, chain 3 on rx_clk
 
-A close loads the 16 records into the holding set and offers them in antenna order. Each ``stat_ready`` pulse takes the record on offer, and the next one is on offer within 3 cycles; the top leaves at least 4 cycles between pulses. After the last record ``stat_valid`` falls. A close that comes before every record was taken reloads the holding set and starts again at antenna 0.
+A close loads the 16 records into the holding set and offers them in antenna order. Each ``stat_ready`` pulse takes the record on offer, and the next one is on offer within 3 cycles; the top leaves at least 4 cycles between pulses. After the last record ``stat_valid`` falls. A close that comes before every record was taken reloads the holding set and starts again at antenna 0. ``stat_valid`` is low from each close until antenna 0 of the new set is on offer.
 
-The top changes ``ctl_prefix`` only within a collection window after a lead close, at least 288 instants before any partition's window opens.
+The top changes ``ctl_prefix`` at the first close of each collection window, to the prefix of the symbol that starts there. A partition takes ``ctl_prefix`` over the first 16 instants of each symbol that leave its delay line and holds it until the next marker leaves, so a partition that closes after the first close of the window still judges its last instants by the older symbol's prefix.
 
 Wrappers
 ~~~~~~~~
@@ -332,7 +332,7 @@ The plan sized the partition at about 25,000 cells and the top at about 17,000. 
 
 The plan gave its two totals only. We derived its split by unit from the state that this note names for each unit, and shared each total out in proportion to those bits. That comes to 5.2 cells a bit in the partition and 5.6 at the top, close to the 4 cells a bit at which finding R18 sized a collector of records. The bit counts are in the second column.
 
-Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, at commit 6bd0c51, whose RTL is that of the RTL freeze (89e9aed). The cells of each unit agree with runs/synth_num_lengths.rst, which counts each ``rib_power`` inside its parent. Area is the mapped standard-cell area before the scan swap, which adds 647 um2 in the partition and 470 um2 at the top. Flattening and tie cells move the totals by less than 0.2%, to the 45,728 and 42,645 cells that sign-off and the flow report.
+Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, at commit 6bd0c51, whose RTL is that of the RTL freeze (89e9aed). The cells of each unit agree with runs/synth_num_lengths.rst, which counts each ``rib_power`` inside its parent. Area is the mapped standard-cell area before the scan swap, which adds 647 um2 in the partition and 470 um2 at the top. Flattening and tie cells move the totals by less than 0.2%, to the 45,728 and 42,645 cells that sign-off and the flow report. Release 1.2 adds flops that the tables leave out: a counted flag for each entry of ``rib_rx_fifo`` (64, while the core reset's clear request and its synchroniser go), the symbol's prefix in ``rib_output`` (13) and a store notice for each tag in ``rib_factor_store`` (28).
 
 .. list-table:: Partition ``rib_blanker``
    :header-rows: 1
