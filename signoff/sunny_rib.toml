@@ -25,6 +25,7 @@ name = "rib_blanker"
 lef = "build/rib_blanker/rib_blanker.lef"
 gds = "build/rib_blanker/final.gds"
 lib = { SS = "build/views/rib_blanker/rib_blanker_SS.lib", TT = "build/views/rib_blanker/rib_blanker_TT.lib", FF = "build/views/rib_blanker/rib_blanker_FF.lib" }
+report = "build/signoff/rib_blanker/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
