@@ -138,6 +138,10 @@ namespace eval partition_copy {
     variable instance
     return [::get_nets [lmap pattern $patterns {string cat $instance/ $pattern}]]
   }
+  proc get_cells {patterns} {
+    variable instance
+    return [::get_cells [lmap pattern $patterns {string cat $instance/ $pattern}]]
+  }
   proc get_clocks {names} {
     variable rx_clock
     return [::get_clocks [lmap name $names {expr {$name eq "rx_clk" ? $rx_clock : $name}}]]
