@@ -11,7 +11,7 @@ proc kit_slew_limit {corner} {
     set fh [open [expr {[file extension $lib] eq ".gz" ? "|zcat $lib" : $lib}]]
     set text [read $fh]
     close $fh
-    if {![regexp {time_unit : "1ps";} $text]} {
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
       error "$lib: time unit is not 1ps"
     }
     foreach {match value} [regexp -all -inline {max_transition : ([0-9.]+);} $text] {
@@ -56,7 +56,7 @@ proc limit_view_file {view corner} {
   set fh [open $view]
   set text [read $fh]
   close $fh
-  if {![regexp {time_unit : "1ps"} $text]} {
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
     error "$view: time unit is not 1ps"
   }
   set limit [kit_slew_limit $corner]
