@@ -19,7 +19,9 @@ CORE_PERIOD_FS = 941176
 
 # TIMING ALLOWANCES (ns)
 LATENCY = 20.0          # rx line to the detector and the close
-EDGE_MARGIN = 60.0      # markers this close to a reset edge are ambiguous
+EDGE_MARGIN = 60.0      # valid words this close to a reset leave RXDROP open
+SYNC_MARGIN = 0.25      # a release this close to an rx edge leaves its cycle count open
+RESET_CYCLES = 3        # a reset ends this many cycles of its own clock after its release
 CLOSE_MARGIN = 40.0     # closes this close to a window edge are ambiguous
 RECORD_TIME = 1100.0    # close to stored symbol, record fetch included
 CFG_EFFECT = (-40.0, 400.0)  # a write lands within this span of its start
@@ -267,8 +269,7 @@ class Detector:
             self.floor = longest
         else:
             self.floor = floor + max(1, (longest - floor) >> settings.rise)
-        if settling:
-            self.count += 1
+        self.count += 1
         return active
 
 
@@ -290,6 +291,17 @@ class Link:
         while self.time(k) < time:
             k += 1
         return k
+
+    def capture(self, line):
+        """The rx_clk edge at which the partition takes the line."""
+        return self.time(line + 1)
+
+    def edge_after(self, time, count=1):
+        """The count-th rx_clk edge after time."""
+        k = int((time * 1e6 - self.phase_fs) // self.period_fs) - 1
+        while self.time(k) <= time:
+            k += 1
+        return self.time(k + count - 1)
 
 
 class Instant:
@@ -378,11 +390,25 @@ def merge_resets(resets):
     return [(start, end - start) for start, end in merged]
 
 
+def reset_spans(rx_resets, core_resets):
+    """Merged resets as (start, release, parts), each part (kind, start, release)."""
+    parts = sorted([(start, start + length, "rx") for start, length in rx_resets]
+                   + [(start, start + length, "core") for start, length in core_resets])
+    spans = []
+    for start, end, kind in parts:
+        if spans and start <= spans[-1][1] + 100.0:
+            spans[-1][1] = max(spans[-1][1], end)
+            spans[-1][2].append((kind, start, end))
+        else:
+            spans.append([start, end, [(kind, start, end)]])
+    return [(start, end, parts) for start, end, parts in spans]
+
+
 class Partition:
-    def __init__(self, index, link, resets, registers, release=None):
+    def __init__(self, index, link, rx_resets, core_resets, registers, release=None):
         self.index = index
         self.link = link
-        self.resets = merge_resets(resets)
+        self.spans = reset_spans(rx_resets, core_resets)
         self.registers = registers
         self.release = checked_release(release)
         self.segments = []
@@ -390,33 +416,67 @@ class Partition:
 
     # SEGMENTS
 
+    def marker_fate(self, time, parts):
+        """'drop', 'take' or 'open' for a marker that the partition captures at time."""
+        link = self.link
+        fate = "take"
+        for kind, start, release in parts:
+            if time <= start:
+                continue
+            if kind == "rx":
+                # A link reset ends at the third rx edge after its release, so a
+                # marker taken at that edge or before it is lost with the reset.
+                early = link.edge_after(release - SYNC_MARGIN, RESET_CYCLES)
+                late = link.edge_after(release + SYNC_MARGIN, RESET_CYCLES)
+                if time <= early:
+                    return "drop"
+                if time <= late:
+                    return "open"
+            elif kind == "core" and time <= release + RESET_CYCLES * CORE_NS + SYNC_MARGIN:
+                # The rx side learns of the core reset's end through a synchroniser,
+                # so a marker during the core reset may be taken or dropped.
+                fate = "open"
+        return fate
+
     def find_segments(self):
         lines = self.link.lines
-        releases = [0.0] + [start + length for start, length in self.resets]
-        asserts = [start for start, _ in self.resets] + [None]
-        for release, cut in zip(releases, asserts):
-            first = self.link.line_at(release - EDGE_MARGIN)
-            limit = len(lines) if cut is None else min(len(lines), self.link.line_at(cut))
+        link = self.link
+        # The case starts with every reset released at time 0.
+        spans = [(0.0, 0.0, [("rx", -100.0, 0.0), ("core", -100.0, 0.0)])] + self.spans
+        for index, (start, release, parts) in enumerate(spans):
+            cut = spans[index + 1][0] if index + 1 < len(spans) else None
+            limit = len(lines) if cut is None else min(len(lines), link.line_at(cut))
+            first = max(0, link.line_at(start) - 1)
             marker = None
             for k in range(first, limit):
                 valid, mark, _ = lines[k]
-                if not (valid and mark):
+                if not (valid and mark) or link.capture(k) <= start:
                     continue
-                if self.link.time(k) < release + EDGE_MARGIN:
-                    raise TimingError(f"partition {self.index}: marker at line {k} near reset release")
-                marker = k
-                break
+                fate = self.marker_fate(link.capture(k), parts)
+                if fate == "open":
+                    raise TimingError(f"partition {self.index}: marker at line {k} "
+                                      f"near the end of a reset at {release:.1f} ns")
+                if fate == "take":
+                    marker = k
+                    break
+
+            # words dropped after the reset until the marker
+            sure = link.line_at(release + EDGE_MARGIN)
+            until = limit if marker is None else marker
+            if marker is None and cut is not None:
+                until = min(until, link.line_at(cut - EDGE_MARGIN))
+            count = sum(1 for k in range(sure, until) if lines[k][0])
+            unsure = any(lines[k][0] for k in range(link.line_at(start - EDGE_MARGIN), min(sure, until)))
+            last = link.capture(until)
+            self.dropped_words.append((release, last, count, unsure))
+
             if marker is None:
                 self.segments.append(None)
                 continue
-            count = sum(1 for k in range(self.link.line_at(release + EDGE_MARGIN), marker)
-                        if lines[k][0])
-            unsure = any(lines[k][0] for k in range(first, self.link.line_at(release + EDGE_MARGIN)))
-            self.dropped_words.append((release, count, unsure))
             if cut is None:
                 stop = len(lines)
             else:
-                stop = min(len(lines), self.link.line_at(cut) + 10)
+                stop = min(len(lines), link.line_at(cut) + 10)
             self.segments.append(Segment(self.index, marker, stop, cut, 0))
 
     # DETECTOR, MASK, DELAY LINE
@@ -658,8 +718,8 @@ class Model:
         self.registers = RegisterTimeline(self.writes, self.core_resets, cfg_shift)
         self.partitions = []
         for p in range(PARTITIONS):
-            resets = list(self.rx_resets[p]) + list(self.core_resets)
-            self.partitions.append(Partition(p, links[p], resets, self.registers, self.release))
+            self.partitions.append(Partition(p, links[p], self.rx_resets[p], self.core_resets,
+                                             self.registers, self.release))
         self.symbols = []
         self.counters = {MISSING: [], DROPPED: [], UNSCALED: []}
         self.prefix_points = []
@@ -1060,14 +1120,16 @@ class Model:
             return 1 if count(self.counters[DROPPED], since) else 0
         if RXDROP <= addr < RXDROP + PARTITIONS:
             partition = self.partitions[addr - RXDROP]
-            if self.rx_resets[partition.index]:
-                raise TimingError("RXDROP after an rx reset is not modelled")
             total = 0
-            for release, amount, unsure in partition.dropped_words:
+            for release, last, amount, unsure in partition.dropped_words:
                 if last_reset is not None and release < last_reset:
                     continue
+                if release - EDGE_MARGIN > high:
+                    continue
                 if unsure:
-                    raise TimingError("words near a reset release make RXDROP unsure")
+                    raise TimingError("words near a reset make RXDROP unsure")
+                if amount and last > low:
+                    raise TimingError(f"RXDROP{partition.index} changes near its read")
                 total += amount
             return min(0xFFFF, total)
         return 0

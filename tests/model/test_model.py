@@ -190,6 +190,100 @@ class LinkResetNearMarker(unittest.TestCase):
         self.assertEqual(model.stored()[0].members[0].records[0][:2], (400 - 288, 0))
 
 
+
+class ResetEnd(unittest.TestCase):
+    """A marker is taken from the first rx_clk cycle after a reset ends."""
+
+    RELEASE = 1001.0
+
+    def marker_line(self, link, edge, after):
+        target = link.edge_after(after, edge)
+        return round((target * 1e6 - link.phase_fs) / link.period_fs) - 1
+
+    def run_after(self, edge, rx=True, core=False, after=None):
+        probe = rm.Link([], phase_fs=700000)
+        start = self.RELEASE - 100.0
+        line = self.marker_line(probe, edge, self.RELEASE if after is None else after)
+        lines = [(0, 0, 0)] * line + link_lines(1000, {0, 400})[48:]
+        link = rm.Link(lines, phase_fs=700000)
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([link, idle, idle, idle],
+                         rx_resets=[[(start, 100.0)] if rx else [], [], [], []],
+                         core_resets=[(start, 100.0)] if core else [])
+        model.run()
+        return line, [s.start for s in model.partitions[0].segments if s is not None]
+
+    def test_link_reset_ends_at_the_third_rx_edge(self):
+        for edge in (4, 5, 8):
+            line, starts = self.run_after(edge)
+            self.assertEqual(starts, [line], f"edge {edge}")
+        line, starts = self.run_after(3)
+        self.assertEqual(starts, [line + 4 * 400])
+
+    def test_both_resets_together(self):
+        line, starts = self.run_after(4, core=True)
+        self.assertEqual(starts, [line])
+
+    def test_marker_while_the_core_reset_may_hold_is_refused(self):
+        for edge in (1, 2):
+            with self.assertRaises(rm.TimingError):
+                self.run_after(edge, rx=False, core=True)
+
+    def test_marker_after_the_core_reset_ends(self):
+        end = self.RELEASE + rm.RESET_CYCLES * rm.CORE_NS + rm.SYNC_MARGIN
+        line, starts = self.run_after(1, rx=False, core=True, after=end)
+        self.assertEqual(starts, [line])
+
+    def test_first_fft_word_is_the_marker(self):
+        line, _ = self.run_after(4)
+        link = rm.Link([(0, 0, 0)] * line + link_lines(1000, {0, 400})[48:], phase_fs=700000)
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([link, idle, idle, idle], rx_resets=[[(self.RELEASE - 100.0, 100.0)], [], [], []])
+        model.run()
+        source, epoch, word = model.fft[0][0]
+        self.assertEqual(source, line)
+        self.assertEqual((word >> 69) & 1, 1)
+        self.assertEqual((word >> 64) & 7, 0)
+
+    def test_rxdrop_counts_from_the_reset_end(self):
+        line, _ = self.run_after(60)
+        lines = [(0, 0, 0)] * line + link_lines(1000, {0, 400})[48:]
+        # ten data words 80 ns after the release, ahead of the marker
+        for k in range(line - 12, line - 2):
+            lines[k] = (1, 0, 5)
+        link = rm.Link(lines, phase_fs=700000)
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([link, idle, idle, idle], rx_resets=[[(self.RELEASE - 100.0, 100.0)], [], [], []])
+        model.run()
+        self.assertEqual(model.read(rm.RXDROP, 20000), 10)
+        with self.assertRaises(rm.TimingError):
+            model.read(rm.RXDROP, link.time(line - 6))
+
+
+class SettlingSpan(unittest.TestCase):
+    """Settling holds for the first FLOOR.settle instants after a restart."""
+
+    def settling_instants(self, raise_at, count=1500):
+        low = dict(rm.RESET_VALUES)
+        low[rm.FLOOR] = (300 << 16) | 12
+        high = dict(low)
+        high[rm.FLOOR] = (900 << 16) | 12
+        antenna = rm.Detector()
+        settling = []
+        for n in range(count):
+            settings = rm.Settings(high if n >= raise_at else low)
+            if antenna.count < settings.settle:
+                settling.append(n)
+            antenna.step(10000, settings)
+        return settling
+
+    def test_raise_after_settling_changes_nothing(self):
+        self.assertEqual(self.settling_instants(1000), list(range(300)))
+
+    def test_raise_after_settling_ends_at_the_new_span(self):
+        self.assertEqual(self.settling_instants(500), list(range(300)) + list(range(500, 900)))
+
+
 # THRESHOLD COMPARE
 
 LARGEST = (1 << 32) - 1
