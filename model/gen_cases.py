@@ -141,6 +141,28 @@ class LinkPlan:
         return self.link().time(self.index(n, w))
 
 
+class RunPlan(LinkPlan):
+    """A link that is idle except for runs of frames, each starting at a chosen line."""
+
+    def __init__(self, scene, p, runs, phase_fs, period_fs=rm.RX_PERIOD_FS):
+        self.p = p
+        self.phase_fs = phase_fs
+        self.period_fs = period_fs
+        self.lines = [(0, 0, 0)]
+        self.origin = [None]
+        words = scene.words(p)
+        for line, first, stop, markers in runs:
+            if line < len(self.lines):
+                raise ValueError(f"link {p}: run at line {line} overlaps the run before it")
+            self.lines += [(0, 0, 0)] * (line - len(self.lines))
+            self.origin += [None] * (line - len(self.origin))
+            marks = set(markers)
+            for k in range(4 * first, 4 * stop):
+                n, w = divmod(k, 4)
+                self.lines.append((1, 1 if (w == 0 and n in marks) else 0, words[k]))
+                self.origin.append((n, w))
+
+
 class Case:
     def __init__(self, name, scene, plans, flags=0):
         self.name = name
@@ -1090,6 +1112,189 @@ def check_rewrites(case):
           f"{ratios.min():.3f} to {ratios.max():.3f} times")
 
 
+# RELEASE 1.2 CASES
+# Each reset ends three cycles of its own clock after its release, and the next marker must
+# be taken from the first rx_clk cycle after that.
+
+RESTART_SYMBOL = 330
+RESTART_RUN = 600           # instants sent after a restart marker before the link goes idle
+RESTART_GAP = 760           # instants from a restart marker to the next reset
+RESTART_HOLD = 100          # ns, the shortest reset
+RELEASE_MARGIN = 0.3        # ns between a release and the rx edges that count from it
+
+
+def rx_edge_count(link, release, edge):
+    """How many rx edges of link fall after release, up to and including edge."""
+    count = 0
+    while link.edge_after(release, count + 1) <= edge:
+        count += 1
+    return count
+
+
+def clear_of_edges(link, low, high):
+    """No rx edge of link between low and high."""
+    return link.edge_after(low) > high
+
+
+def restart_release(links, target, kind):
+    """The first integer release time from target that counts cleanly on every link."""
+    margin = RELEASE_MARGIN
+    core_end = (2 * rm.CORE_NS - margin, rm.RESET_CYCLES * rm.CORE_NS + margin)
+    for release in range(int(target), int(target) + 200):
+        ok = True
+        for link in links:
+            if kind in ("rx", "both") and not clear_of_edges(link, release - margin, release + margin):
+                ok = False
+            # The core reset ends between the second and the third core edge after its
+            # release, so no rx edge may fall there for the count from its end to hold.
+            if kind == "core" and not clear_of_edges(link, release + core_end[0], release + core_end[1]):
+                ok = False
+        if ok:
+            return release
+    raise rm.TimingError(f"no release near {target:.0f} ns clear of the rx edges")
+
+
+def restart_line(link, release, kind, edge):
+    """The line that the partition captures at the given rx edge after the reset."""
+    if kind == "core":
+        start = release + rm.RESET_CYCLES * rm.CORE_NS + rm.SYNC_MARGIN
+    else:
+        start = release
+    at = link.edge_after(start, edge)
+    line = round((at * 1e6 - link.phase_fs) / link.period_fs) - 1
+    if abs(link.capture(line) - at) > 1e-6:
+        raise AssertionError("restart marker off the rx edge grid")
+    return line
+
+
+def restart_case(name, seed, kind, edges, phases):
+    """Two resets, each followed on every link by a marker at a chosen rx edge."""
+    scene = Scene(seed, RESTART_RUN + 2 * RESTART_SYMBOL + TAIL)
+    scene.uplink(0, scene.instants)
+    links = [rm.Link([], phase_fs=phase) for phase in phases]
+    restarts = [[] for _ in range(rm.PARTITIONS)]
+    releases = []
+    target = 1000.0
+    for k, offsets in enumerate(edges):
+        release = restart_release(links, target, kind)
+        releases.append(release)
+        first = k * RESTART_RUN
+        stop = first + (RESTART_RUN if k == 0 else 2 * RESTART_SYMBOL + TAIL)
+        markers = range(first, stop, RESTART_SYMBOL)
+        lines = []
+        for p, edge in enumerate(offsets):
+            line = restart_line(links[p], release, kind, edge)
+            restarts[p].append((line, first, stop, markers, release, edge))
+            lines.append(links[p].time(line))
+        target = max(lines) + RESTART_GAP * 4 * rm.RX_PERIOD_FS * 1e-6
+
+    plans = [RunPlan(scene, p, [r[:4] for r in restarts[p]], phases[p]) for p in range(rm.PARTITIONS)]
+    case = Case(name, scene, plans, FLAG_RANDOM)
+    for release in releases:
+        if kind in ("core", "both"):
+            case.core_resets.append((release - RESTART_HOLD, RESTART_HOLD))
+        if kind in ("rx", "both"):
+            for p in range(rm.PARTITIONS):
+                case.rx_resets[p].append((release - RESTART_HOLD, RESTART_HOLD))
+
+    # RXDROP before the second reset, which may clear it
+    time = releases[1] - RESTART_HOLD - 1700
+    for p in range(rm.PARTITIONS):
+        case.read(time + 400 * p, rm.RXDROP + p)
+    case.kind = kind
+    case.restarts = restarts
+    case.closing(COUNTERS + [("r", rm.RXDROP + p) for p in range(rm.PARTITIONS)])
+    return case
+
+
+def case_restart_core():
+    return restart_case("restart_core", 117, "core", [[1, 2, 3, 4], [5, 1, 2, 3]],
+                        [450000 + 100000 * p for p in range(4)])
+
+
+def case_restart_both():
+    return restart_case("restart_both", 118, "both", [[4, 5, 6, 7], [8, 4, 5, 6]],
+                        [450000 + 100000 * p for p in range(4)])
+
+
+def case_restart_rx():
+    return restart_case("restart_rx", 119, "rx", [[4, 5, 6, 7], [8, 4, 5, 6]],
+                        [300000 + 450000 * p for p in range(4)])
+
+
+def check_restart(case):
+    """Every restart marker at its rx edge, and a segment of the model starts there."""
+    model = case.model
+    core_end = rm.RESET_CYCLES * rm.CORE_NS
+    for p, restarts in enumerate(case.restarts):
+        link = case.plans[p].link()
+        starts = [s.start for s in model.partitions[p].segments if s is not None]
+        for line, _, _, _, release, edge in restarts:
+            if line not in starts:
+                raise AssertionError(f"{case.name}: link {p} marker at line {line} not taken by the model")
+            capture = link.capture(line)
+            if case.kind == "core":
+                if not clear_of_edges(link, release + 2 * rm.CORE_NS, release + core_end):
+                    raise AssertionError(f"{case.name}: link {p} has an rx edge where the core reset ends")
+                counted = rx_edge_count(link, release + core_end, capture)
+            else:
+                counted = rx_edge_count(link, release, capture)
+            if counted != edge:
+                raise AssertionError(f"{case.name}: link {p} marker at rx edge {counted}, not {edge}")
+            print(f"{case.name}: link {p} release {release} ns, marker at rx edge {edge}")
+
+
+# Settling counts from the restart, so a raised FLOOR.settle ends it at the new span, or not
+# at all once that span is past. Partition 1 starts 500 instants after partition 0, so one
+# write meets both.
+SETTLE_SPANS = (300, 900)
+SETTLE_LATE = 500
+SETTLE_WRITE = 1000
+
+
+def case_settle_raise():
+    lengths = [500] * 4
+    m = starts(lengths)
+    scene = Scene(120, m[-1] + TAIL)
+    scene.uplink(0, scene.instants)
+    late = SETTLE_LATE
+    pulses = [(0, 700, range(0, 4)), (0, 1100, range(0, 8)), (0, 1300, range(8, 16)),
+              (1, late + 700, range(0, 4)), (1, late + 899, range(8, 12)),
+              (1, late + 900, range(4, 8)), (1, late + 1000, range(12, 16))]
+    for p, start, antennas in pulses:
+        scene.pulse(start, 40, partitions=[p], antennas=antennas)
+    plans = [LinkPlan(scene, 0, m, phase_fs=400000),
+             LinkPlan(scene, 1, m[1:], phase_fs=650000)]
+    case = Case("settle_raise", scene, idle_plans(scene, plans, [0, 1]), FLAG_RANDOM)
+    case.write(20, rm.FLOOR, (SETTLE_SPANS[0] << 16) | 0xC)
+    case.write(int(plans[0].time(SETTLE_WRITE)) - 100, rm.FLOOR, (SETTLE_SPANS[1] << 16) | 0xC)
+    case.pulses = pulses
+    case.closing(COUNTERS + [("r", rm.FLOOR)])
+    return case
+
+
+def check_settle_raise(case):
+    """Partition 0 keeps detecting after the raise, partition 1 settles again up to 900."""
+    hangover = rm.RESET_VALUES[rm.HANGOVER]
+    span = SETTLE_SPANS[1]
+    for p, start, antennas in case.pulses:
+        flags, _ = blank_flags(case.model, p)
+        local = start - (SETTLE_LATE if p else 0)
+        blanked = flags[local:local + 40, list(antennas)]
+        if p == 1 and local + 40 <= span:
+            if blanked.any():
+                raise AssertionError(f"settle_raise: pulse at {local} on partition {p} blanked while settling")
+        elif not blanked.all():
+            raise AssertionError(f"settle_raise: pulse at {local} on partition {p} not blanked")
+    # a pulse at the first instant after settling is active there, and reaches back 128
+    flags, _ = blank_flags(case.model, 1)
+    edge = flags[:, 4:8]
+    first = [int(np.argmax(edge[:, a])) for a in range(4)]
+    if first != [span - rm.REACH_BACK] * 4 or not edge[span - rm.REACH_BACK:span + hangover].all():
+        raise AssertionError(f"settle_raise: blanking from the pulse at {span} starts at {first}")
+    print(f"settle_raise: partition 1 settles again up to instant {span - 1}, partition 0 does not")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1112,7 +1317,18 @@ ECO_BUILDERS = {
     "rewrites": (case_rewrites, None),
 }
 
+REPAIR_BUILDERS = {
+    "restart_core": (case_restart_core, None),
+    "restart_both": (case_restart_both, None),
+    "restart_rx": (case_restart_rx, None),
+    "settle_raise": (case_settle_raise, None),
+}
+
 CHECKS = {
+    "restart_core": check_restart,
+    "restart_both": check_restart,
+    "restart_rx": check_restart,
+    "settle_raise": check_settle_raise,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,
@@ -1132,6 +1348,7 @@ def main():
     builders = dict(BUILDERS)
     if RELEASE == "1.1":
         builders.update(ECO_BUILDERS)
+        builders.update(REPAIR_BUILDERS)
     names = args.cases or list(builders)
     for name in names:
         if name not in builders:
