@@ -13,7 +13,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
 
-.PHONY: lint bench check-floorplan clean-flow
+.PHONY: lint bench bench-1.1 check-floorplan clean-flow
 
 # STAGE RUNNER
 # A stage runs again only when the hash over the content of its inputs differs from the
@@ -103,12 +103,12 @@ BENCH_RUNS := \
   "+case=workload" \
   "+case=saturation" \
   "+case=pulses" \
-  "+case=floor" \
+  "+case=floor,settle_raise" \
   "+case=links" \
-  "+case=reset_core" \
-  "+case=reset_rx" \
+  "+case=reset_core,restart_core" \
+  "+case=reset_rx,restart_rx" \
   "+case=reset_cfg,thresholds" \
-  "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7" \
+  "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7" \
   "+case=backpressure" \
   "+case=cfg,rewrites" \
   "+case=reset_marker,uplink"
@@ -133,6 +133,45 @@ bench:
 	done; \
 	echo "bench: $$passed passed, $$failed failed in $$(( $$(date +%s) - total_start )) s"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# RELEASE 1.1 BENCH
+# The release 1.2 cases, each in a run of its own, on the current bench and cases against
+# release 1.1's RTL. BENCH_RUNS joins each to a released case, because sign-off takes at
+# most twelve runs. Every run must fail on 1.1, and the target prints the first failing
+# check of each. A run whose case files cannot be read fails the target, since it has
+# tested nothing.
+BENCH_1_1_DIR := build/bench_1_1
+BENCH_1_1_COMMIT := 65b9f0a
+BENCH_1_2_RUNS := \
+  "+case=restart_core" \
+  "+case=restart_both" \
+  "+case=restart_rx" \
+  "+case=settle_raise"
+
+bench-1.1:
+	@rm -rf $(BENCH_1_1_DIR)/rtl
+	@mkdir -p $(BENCH_1_1_DIR)
+	git archive $(BENCH_1_1_COMMIT) rtl | tar -x -C $(BENCH_1_1_DIR)
+	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -I$(BENCH_1_1_DIR)/rtl -Itb --top-module sunny_rib_tb \
+	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
+	  --Mdir $(BENCH_1_1_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(BENCH_1_1_DIR)/rtl/*.sv $(MODELS) \
+	  > $(BENCH_1_1_DIR)/build.log 2>&1 || { tail -20 $(BENCH_1_1_DIR)/build.log; exit 1; }
+	@caught=0; missed=0; broken=0; \
+	for run in $(BENCH_1_2_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+case=//; s/ .*//; s/,/+/g'); \
+	  timeout 10m $(BENCH_1_1_DIR)/obj/Vsunny_rib_tb $$run +period_ns=0.941 > $(BENCH_1_1_DIR)/$$name.log 2>&1; status=$$?; \
+	  if grep -q "case files unusable" $(BENCH_1_1_DIR)/$$name.log; then \
+	    printf '%-28s NOT RUN: %s\n' "$$name" "$$(grep -m 1 '^MISMATCH' $(BENCH_1_1_DIR)/$$name.log)"; broken=$$((broken + 1)); \
+	  elif [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_1_1_DIR)/$$name.log \
+	     && ! grep -q "^BENCH FAIL" $(BENCH_1_1_DIR)/$$name.log; then \
+	    printf '%-28s PASSES on 1.1\n' "$$name"; missed=$$((missed + 1)); \
+	  else \
+	    first=$$(grep -m 1 -E "^(MISMATCH|BENCH FAIL)" $(BENCH_1_1_DIR)/$$name.log); \
+	    printf '%-28s fails: %s\n' "$$name" "$${first:-exit $$status, no BENCH PASS}"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "bench-1.1: $$caught of $$((caught + missed + broken)) runs fail on release 1.1"; \
+	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 clean-flow:
 	rm -rf build/rib_blanker build/sunny_rib build/check

@@ -104,12 +104,12 @@
       "+case=workload",
       "+case=saturation",
       "+case=pulses",
-      "+case=floor",
+      "+case=floor,settle_raise",
       "+case=links",
-      "+case=reset_core",
-      "+case=reset_rx",
+      "+case=reset_core,restart_core",
+      "+case=reset_rx,restart_rx",
       "+case=reset_cfg,thresholds",
-      "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7",
       "+case=backpressure",
       "+case=cfg,rewrites",
       "+case=reset_marker,uplink"
