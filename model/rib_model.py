@@ -122,6 +122,14 @@ def scale_beat(data, factor):
     return out
 
 
+def end_factor(entry):
+    """A newer symbol under the tag, stored or dropped, ends the older factor."""
+    if entry["closed"]:
+        entry["valid"] = False
+    else:
+        entry["pending"] = True
+
+
 # THRESHOLD CODES
 
 def checked_release(release):
@@ -952,36 +960,38 @@ class Model:
             for time, _, kind, symbol, index in sequence:
                 if kind == "reset":
                     table = {}
-                elif kind == "store":
-                    table[symbol.tag] = dict(holder=symbol, factor=None, valid=False,
-                                             pending=False, tlast_seen=False, dead=False)
+                    continue
+                tag = symbol.tag if symbol is not None else beats[index][2]
+                entry = table.setdefault(tag, dict(factor=None, valid=False, closed=False,
+                                                   pending=False, waiting=None, held=False))
+                if kind in ("store", "drop"):
+                    # A newer symbol ends the older factor. The notice waits while a
+                    # stored symbol under the tag has not had its last word offered.
+                    if entry["waiting"] is not None:
+                        entry["held"] = True
+                    else:
+                        end_factor(entry)
+                    if kind == "store":
+                        entry["waiting"] = symbol
                 elif kind == "valid":
-                    entry = table.get(symbol.tag)
-                    if entry is not None and entry["holder"] is symbol and not entry["dead"]:
-                        entry["factor"] = symbol.factor
-                        entry["valid"] = True
-                elif kind == "drop":
-                    entry = table.get(symbol.tag)
-                    if entry is not None:
-                        if entry["tlast_seen"]:
-                            entry["valid"] = False
-                            entry["dead"] = True
-                        else:
-                            entry["pending"] = True
+                    if entry["waiting"] is symbol:
+                        entry.update(factor=symbol.factor, valid=True, closed=False,
+                                     pending=False, waiting=None)
+                        if entry["held"]:
+                            entry["held"] = False
+                            end_factor(entry)
                 else:
                     after, tlast, tag, data = beats[index]
-                    entry = table.get(tag)
-                    if entry is not None and entry["valid"]:
+                    if entry["valid"]:
                         factor, unscaled = entry["factor"], False
                     else:
                         factor, unscaled = UNSCALED_FACTOR, True
-                    if entry is not None and tlast:
-                        entry["tlast_seen"] = True
+                    if tlast:
+                        entry["closed"] = True
                         if entry["pending"]:
                             # the older symbol's last beat retires its factor
                             entry["valid"] = False
                             entry["pending"] = False
-                            entry["dead"] = True
                     outputs[index][variant] = (tlast, tag, scale_beat(data, factor), unscaled)
 
         expected = []

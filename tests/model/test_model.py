@@ -167,6 +167,37 @@ class Symbols(unittest.TestCase):
         self.assertEqual([o[3] for o in out], [50, 50, 100])
 
 
+class ReusedTag(unittest.TestCase):
+    def reuse_model(self):
+        """Tag 0 twice, with a tag 1 symbol whose words gate beats between the two."""
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([idle] * 4)
+        older = rm.Symbol(0, 0, 100.0, 200.0, [])
+        middle = rm.Symbol(1, 0, 3000.0, 3100.0, [])
+        newer = rm.Symbol(0, 0, 5000.0, 5100.0, [])
+        timing = ((older, 16384, (200.0, 300.0), 400.0),
+                  (middle, 32768, (3100.0, 3200.0), 6000.0),
+                  (newer, 8192, (5100.0, 5200.0), 9000.0))
+        for ordinal, (symbol, factor, avail, valid) in enumerate(timing):
+            symbol.ordinal, symbol.factor, symbol.eq_count = ordinal, factor, 16 * (ordinal + 1)
+            symbol.avail = avail
+            symbol.valid_time = (valid, valid + 10.0)
+            symbol.done_time = (valid + 16.0, valid + 20.0)
+        model.symbols = [older, middle, newer]
+        return model
+
+    def test_store_ends_a_closed_factor_at_once(self):
+        model = self.reuse_model()
+        beats = [(16, True, 0, 100), (32, False, 0, 100), (48, False, 0, 100)]
+        self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 100, 25])
+
+    def test_store_keeps_the_older_factor_until_tlast(self):
+        model = self.reuse_model()
+        beats = [(16, False, 0, 100), (32, False, 0, 100), (32, True, 0, 100),
+                 (32, False, 0, 100), (48, False, 0, 100)]
+        self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 50, 50, 100, 25])
+
+
 class LinkResetNearMarker(unittest.TestCase):
     def run_with_reset(self, markers, instant):
         link = rm.Link(link_lines(1400, markers))
