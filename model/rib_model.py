@@ -24,6 +24,7 @@ CLOSE_MARGIN = 40.0     # closes this close to a window edge are ambiguous
 RECORD_TIME = 1100.0    # close to stored symbol, record fetch included
 CFG_EFFECT = (-40.0, 400.0)  # a write lands within this span of its start
 EQ_LATE = 1024 * CORE_NS
+RESTART_PREFIX_MARGIN = (1100.0, 300.0)  # window start to lead close, then 16 instants
 
 NO_LINE = 0xFFFFF
 
@@ -346,7 +347,7 @@ def build_instants(lines, start, stop):
 # PARTITION
 
 class Close:
-    __slots__ = ("partition", "time", "push", "leave", "last_word", "records")
+    __slots__ = ("partition", "time", "push", "leave", "last_word", "records", "prefix")
 
     def __init__(self, partition, time, push, leave):
         self.partition = partition
@@ -355,6 +356,7 @@ class Close:
         self.leave = leave
         self.last_word = None
         self.records = None
+        self.prefix = None      # of the symbol that this close starts
 
 
 class Segment:
@@ -600,24 +602,23 @@ class Partition:
             index = 0
             for leave, (time, marker, blanks, powers, fills) in enumerate(segment.leaving):
                 if marker:
-                    if leave in closes:
-                        close = closes[leave]
+                    close = closes.get(leave)
+                    if close is not None:
                         floors = segment.floors[leave + DELAY]
                         close.records = [
                             (min(count[a], COUNT_MAX), min(blanked[a], COUNT_MAX),
                              float18(power[a]), float18(floors[a]))
                             for a in range(ANTENNAS)]
                         close.last_word = segment.first_index + PAIRS * leave - 1
+                        prefix = close.prefix
+                    else:
+                        prefix = prefix_at(time)
+                        if leave == 0:
+                            check_restart_prefix(self.index, time, prefix_changes)
                     count = [0] * ANTENNAS
                     blanked = [0] * ANTENNAS
                     power = [0] * ANTENNAS
                     index = 0
-                prefix = prefix_at(time)
-                for change_time, old, new in prefix_changes:
-                    if (change_time - 5.0 <= time <= change_time + 500.0
-                            and min(old, new) <= index < max(old, new)):
-                        raise TimingError(f"partition {self.index}: prefix changes "
-                                          f"at window edge, instant {index}")
                 if index >= prefix:
                     for a in range(ANTENNAS):
                         count[a] += 1
@@ -626,6 +627,14 @@ class Partition:
                         else:
                             power[a] += powers[a]
                 index += 1
+
+
+def check_restart_prefix(partition, time, prefix_changes):
+    """The first symbol after a restart takes the prefix in force as it starts to leave."""
+    for change_time, old, new in prefix_changes:
+        if change_time - RESTART_PREFIX_MARGIN[0] <= time <= change_time + RESTART_PREFIX_MARGIN[1]:
+            raise TimingError(f"partition {partition}: first symbol after a restart starts "
+                              f"at {time:.0f} ns, near a prefix change at {change_time:.0f} ns")
 
 
 # TOP
@@ -754,10 +763,13 @@ class Model:
                 if lead_close:
                     symbol = Symbol(tag, epoch_index, first, end, members)
                     self.symbols.append(symbol)
-                    self.set_prefix(lead_close[0].time, end, (tag + 1) % TAGS)
+                    prefix = self.set_prefix(lead_close[0].time, first, end, (tag + 1) % TAGS)
                     tag = (tag + 1) % TAGS
                 else:
                     self.counters[MISSING].append(((first, end + 50.0), len(members)))
+                    prefix = self.untagged_prefix(first, end, tag, epoch_index)
+                for member in members:
+                    member.prefix = prefix
                 i = j
         self.prefix_points.sort()
         self.prefix_times = [t for t, _ in self.prefix_points]
@@ -767,15 +779,33 @@ class Model:
                 self.prefix_changes.append((time, previous, value))
             previous = value
 
-    def set_prefix(self, time, window_end, next_tag):
-        if not self.registers.quiet((PREFIX, LONGPOS), time - 100.0, window_end + 100.0):
-            raise TimingError("PREFIX or LONGPOS written near a lead close")
+    def prefix_of(self, time, tag):
         regs = self.registers.values(time)
-        if (regs[LONGPOS] >> (next_tag % SLOT)) & 1:
-            value = (regs[PREFIX] >> 16) & 0x1FFF
-        else:
-            value = regs[PREFIX] & 0x1FFF
+        if (regs[LONGPOS] >> (tag % SLOT)) & 1:
+            return (regs[PREFIX] >> 16) & 0x1FFF
+        return regs[PREFIX] & 0x1FFF
+
+    def set_prefix(self, time, window_start, window_end, next_tag):
+        """Prefix of the symbol that starts at a lead close, on every partition of its window."""
+        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
+            raise TimingError("PREFIX or LONGPOS written near a lead close")
+        value = self.prefix_of(time, next_tag)
         self.prefix_points.append((time, value))
+        return value
+
+    def untagged_prefix(self, window_start, window_end, tag, epoch):
+        """Prefix after a close in a window without a lead close."""
+        # No symbol starts on the lead there, so that part has no prefix of its own.
+        # It is accepted only where the prefix in force and the one read for the
+        # position after the next tag agree.
+        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
+            raise TimingError("PREFIX or LONGPOS written near a window without a lead close")
+        points = [(t, v) for t, v in self.prefix_points if self.core_epoch(t) == epoch]
+        value = points[-1][1] if points else RESET_VALUES[PREFIX] & 0x1FFF
+        if self.prefix_of(window_start, (tag + 1) % TAGS) != value:
+            raise TimingError(f"prefix after the window at {window_start:.0f} ns "
+                              f"without a lead close is not fixed")
+        return value
 
     def prefix_at(self, time):
         k = bisect.bisect_right(self.prefix_times, time) - 1
@@ -813,8 +843,11 @@ class Model:
                 for k in range(4):
                     data |= fields[4 * group + k] << (32 * k)
                 symbol.words.append(data)
+            # The last word comes within 1,024 cycles of the last close for a window of
+            # up to 256 cycles. A longer window delays the store by the rest.
             last_close = max(m.time for m in symbol.members)
-            symbol.avail = (symbol.window_end, last_close + EQ_LATE)
+            latest = max(last_close + EQ_LATE, symbol.window_end + EQ_LATE - 256 * self.core_ns)
+            symbol.avail = (symbol.window_end, latest)
 
         # drop decisions and transfer times, earliest and latest
         holder = {}

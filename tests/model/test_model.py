@@ -19,9 +19,9 @@ def word(samples):
     return value
 
 
-def link_lines(instants, markers, pulse=None, lost=(), early=None):
+def link_lines(instants, markers, pulse=None, lost=(), early=None, lead=48):
     """Constant I = 100 on every antenna, with an optional pulse on antenna 0."""
-    lines = [(0, 0, 0)] * 48
+    lines = [(0, 0, 0)] * lead
     for n in range(instants):
         for w in range(4):
             if early is not None and n == early - 1 and w >= 2:
@@ -196,6 +196,41 @@ class ReusedTag(unittest.TestCase):
         beats = [(16, False, 0, 100), (32, False, 0, 100), (32, True, 0, 100),
                  (32, False, 0, 100), (48, False, 0, 100)]
         self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 50, 50, 100, 25])
+
+
+class LaggingPartition(unittest.TestCase):
+    MARKERS = {0, 335, 670, 1028, 1370}
+
+    def run_lagging(self, markers, longpos, lag=60, reset_at=None):
+        lead = rm.Link(link_lines(1700, self.MARKERS))
+        lagging = rm.Link(link_lines(1700, markers, lead=48 + lag))
+        idle = rm.Link([(0, 0, 0)])
+        writes = [(20, rm.COLLECT, 600), (400, rm.LONGPOS, longpos)]
+        resets = [[], [], [], []]
+        if reset_at is not None:
+            resets[1].append((lagging.time(48 + lag + 4 * reset_at) + 0.5, 200.0))
+        model = rm.Model([lead, lagging, idle, idle], rx_resets=resets, writes=writes)
+        model.run()
+        return model
+
+    def test_every_instant_takes_its_own_symbol_prefix(self):
+        model = self.run_lagging(self.MARKERS, 1 << 2)
+        counts = [[m.records[0][0] for m in s.members] for s in model.stored()]
+        self.assertEqual(counts, [[47, 47], [47, 47], [6, 6], [54, 54]])
+
+    def test_prefix_after_a_window_without_lead_close(self):
+        stray = self.MARKERS | {500}
+        model = self.run_lagging(stray, 0)
+        self.assertEqual(model.counters[rm.MISSING][0][1], 1)
+        with self.assertRaisesRegex(rm.TimingError, "without a lead close"):
+            self.run_lagging(stray, 1 << 2)
+
+
+    def test_restart_near_a_prefix_change(self):
+        model = self.run_lagging(self.MARKERS, 0, reset_at=500)
+        self.assertEqual([len(s.members) for s in model.stored()], [1, 1, 2, 2])
+        with self.assertRaisesRegex(rm.TimingError, "after a restart"):
+            self.run_lagging(self.MARKERS, 1 << 2, reset_at=500)
 
 
 class LinkResetNearMarker(unittest.TestCase):
