@@ -111,7 +111,12 @@ BENCH_RUNS := \
   "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7" \
   "+case=backpressure" \
   "+case=cfg,rewrites" \
-  "+case=reset_marker,uplink"
+  "+case=reset_marker,uplink" \
+  "+case=tag_reuse"
+
+# The runs of the release 1.2 cases, each of which fails on release 1.1's RTL.
+BENCH_1_2_RUNS := \
+  "+case=tag_reuse"
 
 bench:
 	@mkdir -p $(BENCH_DIR)

@@ -112,7 +112,8 @@
       "+case=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+case=backpressure",
       "+case=cfg,rewrites",
-      "+case=reset_marker,uplink"
+      "+case=reset_marker,uplink",
+      "+case=tag_reuse"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1090,6 +1090,110 @@ def check_rewrites(case):
           f"{ratios.min():.3f} to {ratios.max():.3f} times")
 
 
+# RELEASE 1.2 CASES
+
+REUSE_HOLD = 3000               # core cycles of eq_ready low from a lead close
+REUSE_SYMBOLS = (37, 39)        # second symbols of tags 9 and 11
+REUSE_LANES = (-6, -128, 70, 127)
+
+
+def case_tag_reuse():
+    rng = np.random.default_rng(21)
+    lengths = [int(n) for n in rng.integers(320, 331, 41)]
+    scene, m = short_scene(118, lengths)
+    for k in range(1, len(lengths)):
+        start = m[k] + int(rng.integers(240, 281))
+        first = int(rng.integers(0, 12))
+        partitions = [p for p in range(rm.PARTITIONS) if rng.integers(0, 4)]
+        scene.pulse(start, int(rng.integers(40, 81)), partitions=partitions,
+                    antennas=range(first, 16))
+    plans = [LinkPlan(scene, p, m, phase_fs=450000 + 300000 * p) for p in range(4)]
+    case = Case("tag_reuse", scene, plans)
+    case.write(20, rm.FLOOR, SETTLE_256)
+
+    # eq_ready falls at the lead close that gives each reused tag, so the symbol
+    # is stored well before its last word is offered.
+    probe = case.model_for()
+    probe.run()
+    for ordinal in REUSE_SYMBOLS:
+        symbol = probe.symbols[ordinal]
+        close = next(member.time for member in symbol.members if member.partition == 0)
+        case.eq_low.append((int(close), int(REUSE_HOLD * rm.CORE_NS)))
+    case.closing(COUNTERS)
+    return case
+
+
+def filler_length(model, gate, target, trailing):
+    """Beats of the gating symbol that put the next beats between target's store and its offer."""
+    core = model.core_ns
+    early, late = model.eq_transfer_time(gate.eq_count)
+    low, high = target.avail[1], target.valid_time[0]
+    # the beat after n fillers enters between early + (n + 1) core and late + (n + 3) core
+    middle = (low + high) / 2 - (early + late) / 2
+    count = int(round(middle / core - 2 - (trailing - 1) / 2))
+    if count < 4:
+        raise rm.TimingError(f"tag_reuse: no room for beats before tag {target.tag} is offered")
+    return count
+
+
+def tag_reuse_beats(case):
+    """Beats of reused tags sent after the newer symbol is stored but before it is offered."""
+    model = case.model
+    rng = np.random.default_rng(23)
+    by_ordinal = {symbol.ordinal: symbol for symbol in model.stored()}
+    if any(ordinal not in by_ordinal for ordinal in range(REUSE_SYMBOLS[1] + 1)):
+        raise AssertionError("tag_reuse: a symbol up to the second reuse was dropped")
+    plain, pending = (by_ordinal[ordinal] for ordinal in REUSE_SYMBOLS)
+    older_pending = by_ordinal[pending.ordinal - rm.TAGS]
+
+    def burst(symbol, count, tlast=True, tag=None):
+        return [(symbol.eq_count, tlast and k == count - 1,
+                 symbol.tag if tag is None else tag, llr_data(rng)) for k in range(count)]
+
+    beats = []
+    marks = {}
+    for symbol in model.stored():
+        if symbol is older_pending:
+            # its last beat comes only after the newer symbol under the tag is stored
+            beats += burst(symbol, 4, tlast=False)
+        elif symbol.ordinal == plain.ordinal - 1:
+            beats += burst(symbol, filler_length(model, symbol, plain, 4))
+            lanes = llr_data(rng) & ~0xFFFFFFFF
+            for k, value in enumerate(REUSE_LANES):
+                lanes |= (value & 0xFF) << (8 * k)
+            early = [(symbol.eq_count, False, plain.tag, lanes)] + burst(symbol, 3, False, plain.tag)
+            marks["early"] = (len(beats), len(early))
+            beats += early
+        elif symbol.ordinal == pending.ordinal - 1:
+            beats += burst(symbol, filler_length(model, symbol, pending, 8))
+            marks["late"] = (len(beats), 4)
+            beats += burst(symbol, 4, tag=pending.tag)
+            marks["after"] = (len(beats), 4)
+            beats += burst(symbol, 4, False, pending.tag)
+        else:
+            beats += burst(symbol, 4)
+
+    # The expected outputs are checked here against the rule they encode.
+    expected = model.run_llr(beats)
+    older_plain = by_ordinal[plain.ordinal - rm.TAGS]
+    checks = (("early", rm.UNSCALED_FACTOR), ("late", older_pending.factor),
+              ("after", rm.UNSCALED_FACTOR))
+    for name, factor in checks:
+        first, count = marks[name]
+        for index in range(first, first + count):
+            if expected[index][3] != rm.scale_beat(beats[index][3], factor):
+                raise AssertionError(f"tag_reuse: {name} beat {index} not scaled by {factor}")
+    for older in (older_plain, older_pending):
+        if older.factor == rm.UNSCALED_FACTOR:
+            raise AssertionError(f"tag_reuse: symbol {older.ordinal} has no factor below unity")
+    first = marks["early"][0]
+    shown = [rm.scale_llr(value, older_plain.factor) for value in REUSE_LANES]
+    print(f"tag_reuse: factors {older_plain.factor} (tag {older_plain.tag}) and "
+          f"{older_pending.factor} (tag {older_pending.tag}), the older factor would give "
+          f"{shown}, beats {first} to {marks['after'][0] + 3} of {len(beats)}")
+    return beats
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1112,6 +1216,10 @@ ECO_BUILDERS = {
     "rewrites": (case_rewrites, None),
 }
 
+REPAIR_BUILDERS = {
+    "tag_reuse": (case_tag_reuse, tag_reuse_beats),
+}
+
 CHECKS = {
     "uplink": check_uplink,
     "thresholds": check_thresholds,
@@ -1132,6 +1240,7 @@ def main():
     builders = dict(BUILDERS)
     if RELEASE == "1.1":
         builders.update(ECO_BUILDERS)
+        builders.update(REPAIR_BUILDERS)
     names = args.cases or list(builders)
     for name in names:
         if name not in builders:
