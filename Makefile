@@ -112,11 +112,13 @@ BENCH_RUNS := \
   "+case=backpressure" \
   "+case=cfg,rewrites" \
   "+case=reset_marker,uplink" \
-  "+case=tag_reuse"
+  "+case=tag_reuse" \
+  "+case=prefix_lag"
 
 # The runs of the release 1.2 cases, each of which fails on release 1.1's RTL.
 BENCH_1_2_RUNS := \
-  "+case=tag_reuse"
+  "+case=tag_reuse" \
+  "+case=prefix_lag"
 
 bench:
 	@mkdir -p $(BENCH_DIR)

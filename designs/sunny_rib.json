@@ -113,7 +113,8 @@
       "+case=backpressure",
       "+case=cfg,rewrites",
       "+case=reset_marker,uplink",
-      "+case=tag_reuse"
+      "+case=tag_reuse",
+      "+case=prefix_lag"
     ]
   },
   "spec": "doc/spec.rst",

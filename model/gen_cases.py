@@ -1194,6 +1194,79 @@ def tag_reuse_beats(case):
     return beats
 
 
+PREFIX_LAG_LINES = (0, 60, 120, 180)    # rx_clk cycles behind partition 0
+PREFIX_LAG_LENGTHS = [335, 335, 358, 338, 334, 331, 356, 336, 333, 337]
+PREFIX_LAG_LONGPOS = 0x1555
+PREFIX_NORMAL = rm.RESET_VALUES[rm.PREFIX] & 0x1FFF
+PREFIX_LONG = (rm.RESET_VALUES[rm.PREFIX] >> 16) & 0x1FFF
+
+
+def case_prefix_lag():
+    lengths = PREFIX_LAG_LENGTHS
+    scene, m = short_scene(119, lengths)
+    long_tags = [k for k in range(1, len(lengths)) if (PREFIX_LAG_LONGPOS >> (k % rm.SLOT)) & 1]
+    for k in range(1, len(lengths)):
+        window = lengths[k - 1] - (PREFIX_LONG if k - 1 in long_tags else PREFIX_NORMAL)
+        for p in range(rm.PARTITIONS):
+            for a in range(rm.ANTENNAS):
+                # A pulse in the prefix reaches back into the last instants of the symbol
+                # before, by less than its window where the long prefix leaves a few.
+                if k - 1 in long_tags and window > 1:
+                    reach = 1 + (a + p + k) % (window - 1)
+                else:
+                    reach = 3 + (3 * a + 7 * p + 5 * k) % 38
+                scene.pulse(m[k] + rm.REACH_BACK - reach, 20, partitions=[p], antennas=[a])
+                # In a long symbol with a window, a pulse blanks up to just before the
+                # window, where a lagging partition judged by the normal prefix counts.
+                # The average stays over the threshold for about 50 instants after the
+                # pulse, so the blanking ends some 85 instants after its last sample.
+                if k in long_tags and lengths[k] > PREFIX_LONG:
+                    last = PREFIX_LONG - 100 + (5 * a + 3 * p + k) % 14
+                    scene.pulse(m[k] + last - 17, 18, partitions=[p], antennas=[a])
+    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=500000 + 40000 * p)
+             for p, lag in enumerate(PREFIX_LAG_LINES)]
+    case = Case("prefix_lag", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.LONGPOS, PREFIX_LAG_LONGPOS)
+    case.write(800, rm.COLLECT, 600)
+    case.closing(COUNTERS + [("r", rm.LONGPOS), ("r", rm.COLLECT)])
+    return case
+
+
+def check_prefix_lag(case):
+    """Each lagging partition's records change if its last instants take the next prefix."""
+    model = case.model
+    covered = {}
+    for symbol in model.symbols:
+        lead_close = next(c for c in symbol.members if c.partition == 0)
+        own = model.prefix_at(lead_close.time - 1.0)
+        for member in symbol.members:
+            if member.partition == 0:
+                continue
+            partition = model.partitions[member.partition]
+            segment = next(s for s in partition.segments if s is not None and member in s.closes)
+            start = max((c.leave for c in segment.closes if c.leave < member.leave), default=0)
+            wrong = [0] * rm.ANTENNAS, [0] * rm.ANTENNAS
+            for index, leave in enumerate(range(start, member.leave)):
+                time, _, blanks, _, _ = segment.leaving[leave]
+                prefix = model.prefix_at(time)
+                if index >= prefix:
+                    for a in range(rm.ANTENNAS):
+                        wrong[0][a] += 1
+                        wrong[1][a] += blanks[a]
+            right = [record[:2] for record in member.records]
+            counts = all(right[a][0] != wrong[0][a] for a in range(rm.ANTENNAS))
+            blanked = any(right[a][1] != wrong[1][a] for a in range(rm.ANTENNAS))
+            if counts and blanked and right[0][0] > 0:
+                covered.setdefault(member.partition, set()).add(own)
+    for p in range(1, rm.PARTITIONS):
+        if covered.get(p) != {PREFIX_NORMAL, PREFIX_LONG}:
+            raise AssertionError(f"prefix_lag: partition {p} lacks a normal or a long symbol "
+                                 f"whose N and B depend on the prefix of its last instants")
+    print("prefix_lag: every lagging partition has normal and long symbols that the next "
+          "prefix would change")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1218,9 +1291,11 @@ ECO_BUILDERS = {
 
 REPAIR_BUILDERS = {
     "tag_reuse": (case_tag_reuse, tag_reuse_beats),
+    "prefix_lag": (case_prefix_lag, None),
 }
 
 CHECKS = {
+    "prefix_lag": check_prefix_lag,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,
