@@ -104,15 +104,16 @@ BENCH_RUNS := \
   "+case=saturation" \
   "+case=pulses" \
   "+case=floor,settle_raise" \
-  "+case=links" \
+  "+case=links,prefix_lag" \
   "+case=reset_core,restart_core" \
   "+case=reset_rx,restart_rx" \
   "+case=reset_cfg,thresholds" \
   "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7" \
-  "+case=backpressure" \
+  "+case=backpressure,tag_reuse" \
   "+case=cfg,rewrites" \
   "+case=reset_marker,uplink"
 
+# The runs of the release 1.2 cases, each of which fails on release 1.1's RTL.
 bench:
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -Irtl -Itb --top-module sunny_rib_tb \
@@ -146,7 +147,9 @@ BENCH_1_2_RUNS := \
   "+case=restart_core" \
   "+case=restart_both" \
   "+case=restart_rx" \
-  "+case=settle_raise"
+  "+case=settle_raise" \
+  "+case=tag_reuse" \
+  "+case=prefix_lag"
 
 bench-1.1:
 	@rm -rf $(BENCH_1_1_DIR)/rtl

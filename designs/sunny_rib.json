@@ -105,12 +105,12 @@
       "+case=saturation",
       "+case=pulses",
       "+case=floor,settle_raise",
-      "+case=links",
+      "+case=links,prefix_lag",
       "+case=reset_core,restart_core",
       "+case=reset_rx,restart_rx",
       "+case=reset_cfg,thresholds",
       "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+case=backpressure",
+      "+case=backpressure,tag_reuse",
       "+case=cfg,rewrites",
       "+case=reset_marker,uplink"
     ]

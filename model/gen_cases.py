@@ -1294,6 +1294,180 @@ def check_settle_raise(case):
         raise AssertionError(f"settle_raise: blanking from the pulse at {span} starts at {first}")
     print(f"settle_raise: partition 1 settles again up to instant {span - 1}, partition 0 does not")
 
+REUSE_HOLD = 3000               # core cycles of eq_ready low from a lead close
+REUSE_SYMBOLS = (37, 39)        # second symbols of tags 9 and 11
+REUSE_LANES = (-6, -128, 70, 127)
+
+
+def case_tag_reuse():
+    rng = np.random.default_rng(21)
+    lengths = [int(n) for n in rng.integers(320, 331, 41)]
+    scene, m = short_scene(118, lengths)
+    for k in range(1, len(lengths)):
+        start = m[k] + int(rng.integers(240, 281))
+        first = int(rng.integers(0, 12))
+        partitions = [p for p in range(rm.PARTITIONS) if rng.integers(0, 4)]
+        scene.pulse(start, int(rng.integers(40, 81)), partitions=partitions,
+                    antennas=range(first, 16))
+    plans = [LinkPlan(scene, p, m, phase_fs=450000 + 300000 * p) for p in range(4)]
+    case = Case("tag_reuse", scene, plans)
+    case.write(20, rm.FLOOR, SETTLE_256)
+
+    # eq_ready falls at the lead close that gives each reused tag, so the symbol
+    # is stored well before its last word is offered.
+    probe = case.model_for()
+    probe.run()
+    for ordinal in REUSE_SYMBOLS:
+        symbol = probe.symbols[ordinal]
+        close = next(member.time for member in symbol.members if member.partition == 0)
+        case.eq_low.append((int(close), int(REUSE_HOLD * rm.CORE_NS)))
+    case.closing(COUNTERS)
+    return case
+
+
+def filler_length(model, gate, target, trailing):
+    """Beats of the gating symbol that put the next beats between target's store and its offer."""
+    core = model.core_ns
+    early, late = model.eq_transfer_time(gate.eq_count)
+    low, high = target.avail[1], target.valid_time[0]
+    # the beat after n fillers enters between early + (n + 1) core and late + (n + 3) core
+    middle = (low + high) / 2 - (early + late) / 2
+    count = int(round(middle / core - 2 - (trailing - 1) / 2))
+    if count < 4:
+        raise rm.TimingError(f"tag_reuse: no room for beats before tag {target.tag} is offered")
+    return count
+
+
+def tag_reuse_beats(case):
+    """Beats of reused tags sent after the newer symbol is stored but before it is offered."""
+    model = case.model
+    rng = np.random.default_rng(23)
+    by_ordinal = {symbol.ordinal: symbol for symbol in model.stored()}
+    if any(ordinal not in by_ordinal for ordinal in range(REUSE_SYMBOLS[1] + 1)):
+        raise AssertionError("tag_reuse: a symbol up to the second reuse was dropped")
+    plain, pending = (by_ordinal[ordinal] for ordinal in REUSE_SYMBOLS)
+    older_pending = by_ordinal[pending.ordinal - rm.TAGS]
+
+    def burst(symbol, count, tlast=True, tag=None):
+        return [(symbol.eq_count, tlast and k == count - 1,
+                 symbol.tag if tag is None else tag, llr_data(rng)) for k in range(count)]
+
+    beats = []
+    marks = {}
+    for symbol in model.stored():
+        if symbol is older_pending:
+            # its last beat comes only after the newer symbol under the tag is stored
+            beats += burst(symbol, 4, tlast=False)
+        elif symbol.ordinal == plain.ordinal - 1:
+            beats += burst(symbol, filler_length(model, symbol, plain, 4))
+            lanes = llr_data(rng) & ~0xFFFFFFFF
+            for k, value in enumerate(REUSE_LANES):
+                lanes |= (value & 0xFF) << (8 * k)
+            early = [(symbol.eq_count, False, plain.tag, lanes)] + burst(symbol, 3, False, plain.tag)
+            marks["early"] = (len(beats), len(early))
+            beats += early
+        elif symbol.ordinal == pending.ordinal - 1:
+            beats += burst(symbol, filler_length(model, symbol, pending, 8))
+            marks["late"] = (len(beats), 4)
+            beats += burst(symbol, 4, tag=pending.tag)
+            marks["after"] = (len(beats), 4)
+            beats += burst(symbol, 4, False, pending.tag)
+        else:
+            beats += burst(symbol, 4)
+
+    # The expected outputs are checked here against the rule they encode.
+    expected = model.run_llr(beats)
+    older_plain = by_ordinal[plain.ordinal - rm.TAGS]
+    checks = (("early", rm.UNSCALED_FACTOR), ("late", older_pending.factor),
+              ("after", rm.UNSCALED_FACTOR))
+    for name, factor in checks:
+        first, count = marks[name]
+        for index in range(first, first + count):
+            if expected[index][3] != rm.scale_beat(beats[index][3], factor):
+                raise AssertionError(f"tag_reuse: {name} beat {index} not scaled by {factor}")
+    for older in (older_plain, older_pending):
+        if older.factor == rm.UNSCALED_FACTOR:
+            raise AssertionError(f"tag_reuse: symbol {older.ordinal} has no factor below unity")
+    first = marks["early"][0]
+    shown = [rm.scale_llr(value, older_plain.factor) for value in REUSE_LANES]
+    print(f"tag_reuse: factors {older_plain.factor} (tag {older_plain.tag}) and "
+          f"{older_pending.factor} (tag {older_pending.tag}), the older factor would give "
+          f"{shown}, beats {first} to {marks['after'][0] + 3} of {len(beats)}")
+    return beats
+
+
+PREFIX_LAG_LINES = (0, 60, 120, 180)    # rx_clk cycles behind partition 0
+PREFIX_LAG_LENGTHS = [335, 335, 358, 338, 334, 331, 356, 336, 333, 337]
+PREFIX_LAG_LONGPOS = 0x1555
+PREFIX_NORMAL = rm.RESET_VALUES[rm.PREFIX] & 0x1FFF
+PREFIX_LONG = (rm.RESET_VALUES[rm.PREFIX] >> 16) & 0x1FFF
+
+
+def case_prefix_lag():
+    lengths = PREFIX_LAG_LENGTHS
+    scene, m = short_scene(119, lengths)
+    long_tags = [k for k in range(1, len(lengths)) if (PREFIX_LAG_LONGPOS >> (k % rm.SLOT)) & 1]
+    for k in range(1, len(lengths)):
+        window = lengths[k - 1] - (PREFIX_LONG if k - 1 in long_tags else PREFIX_NORMAL)
+        for p in range(rm.PARTITIONS):
+            for a in range(rm.ANTENNAS):
+                # A pulse in the prefix reaches back into the last instants of the symbol
+                # before, by less than its window where the long prefix leaves a few.
+                if k - 1 in long_tags and window > 1:
+                    reach = 1 + (a + p + k) % (window - 1)
+                else:
+                    reach = 3 + (3 * a + 7 * p + 5 * k) % 38
+                scene.pulse(m[k] + rm.REACH_BACK - reach, 20, partitions=[p], antennas=[a])
+                # In a long symbol with a window, a pulse blanks up to just before the
+                # window, where a lagging partition judged by the normal prefix counts.
+                # The average stays over the threshold for about 50 instants after the
+                # pulse, so the blanking ends some 85 instants after its last sample.
+                if k in long_tags and lengths[k] > PREFIX_LONG:
+                    last = PREFIX_LONG - 100 + (5 * a + 3 * p + k) % 14
+                    scene.pulse(m[k] + last - 17, 18, partitions=[p], antennas=[a])
+    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=500000 + 40000 * p)
+             for p, lag in enumerate(PREFIX_LAG_LINES)]
+    case = Case("prefix_lag", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.LONGPOS, PREFIX_LAG_LONGPOS)
+    case.write(800, rm.COLLECT, 600)
+    case.closing(COUNTERS + [("r", rm.LONGPOS), ("r", rm.COLLECT)])
+    return case
+
+
+def check_prefix_lag(case):
+    """Each lagging partition's records change if its last instants take the next prefix."""
+    model = case.model
+    covered = {}
+    for symbol in model.symbols:
+        lead_close = next(c for c in symbol.members if c.partition == 0)
+        own = model.prefix_at(lead_close.time - 1.0)
+        for member in symbol.members:
+            if member.partition == 0:
+                continue
+            partition = model.partitions[member.partition]
+            segment = next(s for s in partition.segments if s is not None and member in s.closes)
+            start = max((c.leave for c in segment.closes if c.leave < member.leave), default=0)
+            wrong = [0] * rm.ANTENNAS, [0] * rm.ANTENNAS
+            for index, leave in enumerate(range(start, member.leave)):
+                time, _, blanks, _, _ = segment.leaving[leave]
+                prefix = model.prefix_at(time)
+                if index >= prefix:
+                    for a in range(rm.ANTENNAS):
+                        wrong[0][a] += 1
+                        wrong[1][a] += blanks[a]
+            right = [record[:2] for record in member.records]
+            counts = all(right[a][0] != wrong[0][a] for a in range(rm.ANTENNAS))
+            blanked = any(right[a][1] != wrong[1][a] for a in range(rm.ANTENNAS))
+            if counts and blanked and right[0][0] > 0:
+                covered.setdefault(member.partition, set()).add(own)
+    for p in range(1, rm.PARTITIONS):
+        if covered.get(p) != {PREFIX_NORMAL, PREFIX_LONG}:
+            raise AssertionError(f"prefix_lag: partition {p} lacks a normal or a long symbol "
+                                 f"whose N and B depend on the prefix of its last instants")
+    print("prefix_lag: every lagging partition has normal and long symbols that the next "
+          "prefix would change")
+
 
 BUILDERS = {
     "workload": (case_workload, workload_beats),
@@ -1322,6 +1496,8 @@ REPAIR_BUILDERS = {
     "restart_both": (case_restart_both, None),
     "restart_rx": (case_restart_rx, None),
     "settle_raise": (case_settle_raise, None),
+    "tag_reuse": (case_tag_reuse, tag_reuse_beats),
+    "prefix_lag": (case_prefix_lag, None),
 }
 
 CHECKS = {
@@ -1329,6 +1505,7 @@ CHECKS = {
     "restart_both": check_restart,
     "restart_rx": check_restart,
     "settle_raise": check_settle_raise,
+    "prefix_lag": check_prefix_lag,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,

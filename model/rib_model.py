@@ -26,6 +26,7 @@ CLOSE_MARGIN = 40.0     # closes this close to a window edge are ambiguous
 RECORD_TIME = 1100.0    # close to stored symbol, record fetch included
 CFG_EFFECT = (-40.0, 400.0)  # a write lands within this span of its start
 EQ_LATE = 1024 * CORE_NS
+RESTART_PREFIX_MARGIN = (1100.0, 300.0)  # window start to lead close, then 16 instants
 
 NO_LINE = 0xFFFFF
 
@@ -122,6 +123,14 @@ def scale_beat(data, factor):
         x = x - 256 if x & 0x80 else x
         out |= (scale_llr(x, factor) & 0xFF) << (8 * lane)
     return out
+
+
+def end_factor(entry):
+    """A newer symbol under the tag, stored or dropped, ends the older factor."""
+    if entry["closed"]:
+        entry["valid"] = False
+    else:
+        entry["pending"] = True
 
 
 # THRESHOLD CODES
@@ -350,7 +359,7 @@ def build_instants(lines, start, stop):
 # PARTITION
 
 class Close:
-    __slots__ = ("partition", "time", "push", "leave", "last_word", "records")
+    __slots__ = ("partition", "time", "push", "leave", "last_word", "records", "prefix")
 
     def __init__(self, partition, time, push, leave):
         self.partition = partition
@@ -359,6 +368,7 @@ class Close:
         self.leave = leave
         self.last_word = None
         self.records = None
+        self.prefix = None      # of the symbol that this close starts
 
 
 class Segment:
@@ -652,24 +662,23 @@ class Partition:
             index = 0
             for leave, (time, marker, blanks, powers, fills) in enumerate(segment.leaving):
                 if marker:
-                    if leave in closes:
-                        close = closes[leave]
+                    close = closes.get(leave)
+                    if close is not None:
                         floors = segment.floors[leave + DELAY]
                         close.records = [
                             (min(count[a], COUNT_MAX), min(blanked[a], COUNT_MAX),
                              float18(power[a]), float18(floors[a]))
                             for a in range(ANTENNAS)]
                         close.last_word = segment.first_index + PAIRS * leave - 1
+                        prefix = close.prefix
+                    else:
+                        prefix = prefix_at(time)
+                        if leave == 0:
+                            check_restart_prefix(self.index, time, prefix_changes)
                     count = [0] * ANTENNAS
                     blanked = [0] * ANTENNAS
                     power = [0] * ANTENNAS
                     index = 0
-                prefix = prefix_at(time)
-                for change_time, old, new in prefix_changes:
-                    if (change_time - 5.0 <= time <= change_time + 500.0
-                            and min(old, new) <= index < max(old, new)):
-                        raise TimingError(f"partition {self.index}: prefix changes "
-                                          f"at window edge, instant {index}")
                 if index >= prefix:
                     for a in range(ANTENNAS):
                         count[a] += 1
@@ -678,6 +687,14 @@ class Partition:
                         else:
                             power[a] += powers[a]
                 index += 1
+
+
+def check_restart_prefix(partition, time, prefix_changes):
+    """The first symbol after a restart takes the prefix in force as it starts to leave."""
+    for change_time, old, new in prefix_changes:
+        if change_time - RESTART_PREFIX_MARGIN[0] <= time <= change_time + RESTART_PREFIX_MARGIN[1]:
+            raise TimingError(f"partition {partition}: first symbol after a restart starts "
+                              f"at {time:.0f} ns, near a prefix change at {change_time:.0f} ns")
 
 
 # TOP
@@ -806,10 +823,13 @@ class Model:
                 if lead_close:
                     symbol = Symbol(tag, epoch_index, first, end, members)
                     self.symbols.append(symbol)
-                    self.set_prefix(lead_close[0].time, end, (tag + 1) % TAGS)
+                    prefix = self.set_prefix(lead_close[0].time, first, end, (tag + 1) % TAGS)
                     tag = (tag + 1) % TAGS
                 else:
                     self.counters[MISSING].append(((first, end + 50.0), len(members)))
+                    prefix = self.untagged_prefix(first, end, tag, epoch_index)
+                for member in members:
+                    member.prefix = prefix
                 i = j
         self.prefix_points.sort()
         self.prefix_times = [t for t, _ in self.prefix_points]
@@ -819,15 +839,33 @@ class Model:
                 self.prefix_changes.append((time, previous, value))
             previous = value
 
-    def set_prefix(self, time, window_end, next_tag):
-        if not self.registers.quiet((PREFIX, LONGPOS), time - 100.0, window_end + 100.0):
-            raise TimingError("PREFIX or LONGPOS written near a lead close")
+    def prefix_of(self, time, tag):
         regs = self.registers.values(time)
-        if (regs[LONGPOS] >> (next_tag % SLOT)) & 1:
-            value = (regs[PREFIX] >> 16) & 0x1FFF
-        else:
-            value = regs[PREFIX] & 0x1FFF
+        if (regs[LONGPOS] >> (tag % SLOT)) & 1:
+            return (regs[PREFIX] >> 16) & 0x1FFF
+        return regs[PREFIX] & 0x1FFF
+
+    def set_prefix(self, time, window_start, window_end, next_tag):
+        """Prefix of the symbol that starts at a lead close, on every partition of its window."""
+        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
+            raise TimingError("PREFIX or LONGPOS written near a lead close")
+        value = self.prefix_of(time, next_tag)
         self.prefix_points.append((time, value))
+        return value
+
+    def untagged_prefix(self, window_start, window_end, tag, epoch):
+        """Prefix after a close in a window without a lead close."""
+        # No symbol starts on the lead there, so that part has no prefix of its own.
+        # It is accepted only where the prefix in force and the one read for the
+        # position after the next tag agree.
+        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
+            raise TimingError("PREFIX or LONGPOS written near a window without a lead close")
+        points = [(t, v) for t, v in self.prefix_points if self.core_epoch(t) == epoch]
+        value = points[-1][1] if points else RESET_VALUES[PREFIX] & 0x1FFF
+        if self.prefix_of(window_start, (tag + 1) % TAGS) != value:
+            raise TimingError(f"prefix after the window at {window_start:.0f} ns "
+                              f"without a lead close is not fixed")
+        return value
 
     def prefix_at(self, time):
         k = bisect.bisect_right(self.prefix_times, time) - 1
@@ -865,8 +903,11 @@ class Model:
                 for k in range(4):
                     data |= fields[4 * group + k] << (32 * k)
                 symbol.words.append(data)
+            # The last word comes within 1,024 cycles of the last close for a window of
+            # up to 256 cycles. A longer window delays the store by the rest.
             last_close = max(m.time for m in symbol.members)
-            symbol.avail = (symbol.window_end, last_close + EQ_LATE)
+            latest = max(last_close + EQ_LATE, symbol.window_end + EQ_LATE - 256 * self.core_ns)
+            symbol.avail = (symbol.window_end, latest)
 
         # drop decisions and transfer times, earliest and latest
         holder = {}
@@ -1012,36 +1053,38 @@ class Model:
             for time, _, kind, symbol, index in sequence:
                 if kind == "reset":
                     table = {}
-                elif kind == "store":
-                    table[symbol.tag] = dict(holder=symbol, factor=None, valid=False,
-                                             pending=False, tlast_seen=False, dead=False)
+                    continue
+                tag = symbol.tag if symbol is not None else beats[index][2]
+                entry = table.setdefault(tag, dict(factor=None, valid=False, closed=False,
+                                                   pending=False, waiting=None, held=False))
+                if kind in ("store", "drop"):
+                    # A newer symbol ends the older factor. The notice waits while a
+                    # stored symbol under the tag has not had its last word offered.
+                    if entry["waiting"] is not None:
+                        entry["held"] = True
+                    else:
+                        end_factor(entry)
+                    if kind == "store":
+                        entry["waiting"] = symbol
                 elif kind == "valid":
-                    entry = table.get(symbol.tag)
-                    if entry is not None and entry["holder"] is symbol and not entry["dead"]:
-                        entry["factor"] = symbol.factor
-                        entry["valid"] = True
-                elif kind == "drop":
-                    entry = table.get(symbol.tag)
-                    if entry is not None:
-                        if entry["tlast_seen"]:
-                            entry["valid"] = False
-                            entry["dead"] = True
-                        else:
-                            entry["pending"] = True
+                    if entry["waiting"] is symbol:
+                        entry.update(factor=symbol.factor, valid=True, closed=False,
+                                     pending=False, waiting=None)
+                        if entry["held"]:
+                            entry["held"] = False
+                            end_factor(entry)
                 else:
                     after, tlast, tag, data = beats[index]
-                    entry = table.get(tag)
-                    if entry is not None and entry["valid"]:
+                    if entry["valid"]:
                         factor, unscaled = entry["factor"], False
                     else:
                         factor, unscaled = UNSCALED_FACTOR, True
-                    if entry is not None and tlast:
-                        entry["tlast_seen"] = True
+                    if tlast:
+                        entry["closed"] = True
                         if entry["pending"]:
                             # the older symbol's last beat retires its factor
                             entry["valid"] = False
                             entry["pending"] = False
-                            entry["dead"] = True
                     outputs[index][variant] = (tlast, tag, scale_beat(data, factor), unscaled)
 
         expected = []

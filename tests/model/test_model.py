@@ -19,9 +19,9 @@ def word(samples):
     return value
 
 
-def link_lines(instants, markers, pulse=None, lost=(), early=None):
+def link_lines(instants, markers, pulse=None, lost=(), early=None, lead=48):
     """Constant I = 100 on every antenna, with an optional pulse on antenna 0."""
-    lines = [(0, 0, 0)] * 48
+    lines = [(0, 0, 0)] * lead
     for n in range(instants):
         for w in range(4):
             if early is not None and n == early - 1 and w >= 2:
@@ -165,6 +165,72 @@ class Symbols(unittest.TestCase):
         beats = [(16, False, 0, 100), (16, True, 0, 100), (16, False, 0, 100)]
         out = model.run_llr(beats)
         self.assertEqual([o[3] for o in out], [50, 50, 100])
+
+
+class ReusedTag(unittest.TestCase):
+    def reuse_model(self):
+        """Tag 0 twice, with a tag 1 symbol whose words gate beats between the two."""
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([idle] * 4)
+        older = rm.Symbol(0, 0, 100.0, 200.0, [])
+        middle = rm.Symbol(1, 0, 3000.0, 3100.0, [])
+        newer = rm.Symbol(0, 0, 5000.0, 5100.0, [])
+        timing = ((older, 16384, (200.0, 300.0), 400.0),
+                  (middle, 32768, (3100.0, 3200.0), 6000.0),
+                  (newer, 8192, (5100.0, 5200.0), 9000.0))
+        for ordinal, (symbol, factor, avail, valid) in enumerate(timing):
+            symbol.ordinal, symbol.factor, symbol.eq_count = ordinal, factor, 16 * (ordinal + 1)
+            symbol.avail = avail
+            symbol.valid_time = (valid, valid + 10.0)
+            symbol.done_time = (valid + 16.0, valid + 20.0)
+        model.symbols = [older, middle, newer]
+        return model
+
+    def test_store_ends_a_closed_factor_at_once(self):
+        model = self.reuse_model()
+        beats = [(16, True, 0, 100), (32, False, 0, 100), (48, False, 0, 100)]
+        self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 100, 25])
+
+    def test_store_keeps_the_older_factor_until_tlast(self):
+        model = self.reuse_model()
+        beats = [(16, False, 0, 100), (32, False, 0, 100), (32, True, 0, 100),
+                 (32, False, 0, 100), (48, False, 0, 100)]
+        self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 50, 50, 100, 25])
+
+
+class LaggingPartition(unittest.TestCase):
+    MARKERS = {0, 335, 670, 1028, 1370}
+
+    def run_lagging(self, markers, longpos, lag=60, reset_at=None):
+        lead = rm.Link(link_lines(1700, self.MARKERS))
+        lagging = rm.Link(link_lines(1700, markers, lead=48 + lag))
+        idle = rm.Link([(0, 0, 0)])
+        writes = [(20, rm.COLLECT, 600), (400, rm.LONGPOS, longpos)]
+        resets = [[], [], [], []]
+        if reset_at is not None:
+            resets[1].append((lagging.time(48 + lag + 4 * reset_at) + 0.5, 200.0))
+        model = rm.Model([lead, lagging, idle, idle], rx_resets=resets, writes=writes)
+        model.run()
+        return model
+
+    def test_every_instant_takes_its_own_symbol_prefix(self):
+        model = self.run_lagging(self.MARKERS, 1 << 2)
+        counts = [[m.records[0][0] for m in s.members] for s in model.stored()]
+        self.assertEqual(counts, [[47, 47], [47, 47], [6, 6], [54, 54]])
+
+    def test_prefix_after_a_window_without_lead_close(self):
+        stray = self.MARKERS | {500}
+        model = self.run_lagging(stray, 0)
+        self.assertEqual(model.counters[rm.MISSING][0][1], 1)
+        with self.assertRaisesRegex(rm.TimingError, "without a lead close"):
+            self.run_lagging(stray, 1 << 2)
+
+
+    def test_restart_near_a_prefix_change(self):
+        model = self.run_lagging(self.MARKERS, 0, reset_at=500)
+        self.assertEqual([len(s.members) for s in model.stored()], [1, 1, 2, 2])
+        with self.assertRaisesRegex(rm.TimingError, "after a restart"):
+            self.run_lagging(self.MARKERS, 1 << 2, reset_at=500)
 
 
 class LinkResetNearMarker(unittest.TestCase):
