@@ -48,7 +48,7 @@ Function
      - Statistics over the whole symbol count the cyclic prefix. A pulse inside the prefix gives f = 0.057 and a factor of 0.91 where 1 is right.
      - serious
      - Statistics cover the FFT window only, from the prefix register on, and each record carries N.
-     - ``pulses`` (pulse inside the prefix, pulse across the prefix boundary)
+     - ``pulses`` (pulse inside the prefix, pulse across the prefix boundary), ``prefix_lag`` (partitions 15 to 45 instants behind the lead)
      - passes
    * - R6
      - The marker has no bit in the FIFO or RAM word, and a fixed N breaks a long-prefix symbol.
@@ -65,8 +65,8 @@ Function
    * - S5
      - One prefix register gives a 64-sample error in N on every long-prefix symbol, or on every normal one.
      - serious
-     - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects the prefix for each symbol over ``ctl_prefix`` before its window opens.
-     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix)
+     - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects the prefix for each symbol over ``ctl_prefix`` at the first close of its collection window, and each partition holds it for that symbol.
+     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions)
      - passes
    * - S6
      - The first marker after reset makes a close with no symbol before it. The collector stores it as tag 0, and the first real symbol gets tag 1.
@@ -91,8 +91,8 @@ Limits, errors and mode changes
    * - R7
      - An rx reset alone, with both pointers at 43, changes five Gray bits at once. The core side then reads 85 or 20 stale words, old markers among them.
      - serious
-     - The FIFO is one reset unit. Either side's reset clears both pointers through a handshake, and the rx side drops words until it completes.
-     - ``reset_rx``, ``reset_core``, ``reset_all``
+     - A link reset clears both pointers through a handshake that completes while the reset is held. A core reset leaves the rx side running, and the core side discards entries up to the next marker.
+     - ``reset_rx``, ``reset_core``, ``reset_all``, and ``restart_rx``, ``restart_core`` and ``restart_both`` (a marker at each rx_clk edge from the first after the reset ends)
      - passes
    * - R8
      - A frame cut after two words shifts the eight-deep state chains, so antenna 0 uses antenna 8's state and bank until core reset.
@@ -110,7 +110,7 @@ Limits, errors and mode changes
      - A floor cleared at reset, or a gain step from 100 to 500 against a 6 dB threshold, leaves the antenna active with a frozen floor and f = 1 in every symbol.
      - serious
      - The floor starts from the first longest average, detection waits for a settling span, and the floor always rises at its slow rate.
-     - ``floor`` (gain step), ``reset_core``
+     - ``floor`` (gain step), ``reset_core``, ``settle_raise`` (settling span raised after settling)
      - passes
    * - R11
      - With ``eq_ready`` low for 28 symbols, symbol 28 is dropped from the store but its factor overwrites the table, so LLRs of tag 0 get the wrong factor.
@@ -121,8 +121,8 @@ Limits, errors and mode changes
    * - S4
      - Marking the table entry invalid when symbol 28 is dropped also drops symbol 0's factor, whose words are still intact in the store.
      - serious
-     - A drop keeps the older factor and records a pending drop. The entry becomes invalid at the first accepted ``tlast`` beat of that tag.
-     - ``backpressure``
+     - A drop or a store of a newer symbol keeps the older factor and records a pending end. The entry becomes invalid at the first accepted ``tlast`` beat of that tag.
+     - ``backpressure``, ``tag_reuse`` (beats of a reused tag between the newer symbol's store and its offer)
      - passes
    * - S2
      - After a gap on ``rx_valid``, the next word is taken as word 0 of a new frame, so antennas rotate until the next marker, and the delay line stalls.
