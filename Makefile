@@ -8,12 +8,31 @@ VERILATOR := timeout 30m verilator
 FUNC_SDC_rib_blanker ?= constraints/rib_blanker.func.sdc
 FUNC_SDC_sunny_rib ?= constraints/sunny_rib.func.sdc
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# RELEASE SOURCES
+# rtl/ holds the RTL of release 1.0 as locked. The current release's RTL is a copy of it in
+# build/src/rtl with every patch under patches/ applied.
+SRC := build/src
+RTL_PATCHES := $(sort $(wildcard patches/*.patch))
+RTL := $(addprefix $(SRC)/,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
 
-.PHONY: lint bench bench-1.1 check-floorplan clean-flow
+.PHONY: src lint bench bench-1.1 check-floorplan clean-flow
+
+# The copy is made in a folder of its own and replaces build/src only when its content
+# differs, under a lock, so that targets started side by side never see a half-made copy.
+src:
+	@[ -n "$(RTL_PATCHES)" ] || { echo "no patches under patches/"; exit 1; }
+	@mkdir -p build
+	@flock $(SRC).lock sh -c '\
+	  new=$$(mktemp -d $(SRC).new.XXXXXX) && cp -a rtl $$new/ && \
+	  for patch in $(RTL_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $$new < $$patch || { echo "$$patch does not apply"; rm -rf $$new; exit 1; }; \
+	  done && \
+	  if [ -d $(SRC) ] && diff -r -q $$new $(SRC) > /dev/null; then rm -rf $$new; \
+	  else rm -rf $(SRC) && mv $$new $(SRC); fi'
+	@echo "src: $(words $(RTL_PATCHES)) patches applied in $(SRC)/rtl"
 
 # STAGE RUNNER
 # A stage runs again only when the hash over the content of its inputs differs from the
@@ -39,9 +58,9 @@ endef
 # The top links against the partition's ports, taken from the partition's netlist.
 sunny_rib-synth: rib_blanker-synth
 
-%-synth:
+%-synth: src
 	$(call stage,$*,1_synth,$(FLOW_COMMON) flow/synth.tcl flow/scan.tcl $(RTL) $(if $(filter sunny_rib,$*),build/rib_blanker/1_yosys.v),build/$*/1_synth.v,\
-	  LEVEL=$* $(YOSYS) -c flow/synth.tcl && LEVEL=$* $(OPENROAD) flow/scan.tcl)
+	  LEVEL=$* RTL_DIR=$(SRC)/rtl $(YOSYS) -c flow/synth.tcl && LEVEL=$* $(OPENROAD) flow/scan.tcl)
 
 # FLOORPLAN
 sunny_rib-floorplan: rib_blanker-abstract
@@ -89,9 +108,9 @@ check-floorplan-%:
 	$(OPENROAD) build/$*/picture/route_def.tcl > build/$*/picture/route_def.log 2>&1
 	python3 flow/picture.py build/$*/picture/$*_route.def build/$*/picture/$*_route.png $(if $(filter sunny_rib,$*),build/rib_blanker/rib_blanker.lef)
 
-lint:
-	$(VERILATOR) --lint-only -Wall -Irtl --top-module sunny_rib $(RTL) $(MODELS)
-	$(VERILATOR) --lint-only -Wall -Irtl --top-module rib_blanker $(RTL) $(MODELS)
+lint: src
+	$(VERILATOR) --lint-only -Wall -I$(SRC)/rtl --top-module sunny_rib $(RTL) $(MODELS)
+	$(VERILATOR) --lint-only -Wall -I$(SRC)/rtl --top-module rib_blanker $(RTL) $(MODELS)
 	$(YOSYS) -q -p "read_slang --top sunny_rib --ignore-assertions $(RTL) $(MODELS)"
 
 # TESTBENCH
@@ -114,9 +133,9 @@ BENCH_RUNS := \
   "+case=reset_marker,uplink"
 
 # The runs of the release 1.2 cases, each of which fails on release 1.1's RTL.
-bench:
+bench: src
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -Irtl -Itb --top-module sunny_rib_tb \
+	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -I$(SRC)/rtl -Itb --top-module sunny_rib_tb \
 	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
 	  --Mdir $(BENCH_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(RTL) $(MODELS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }

@@ -1,20 +1,20 @@
 {
   "top": "rib_blanker",
   "files": [
-    "rtl/rib_sync2.sv",
-    "rtl/rib_reset_sync.sv",
-    "rtl/rib_clock_gate.sv",
-    "rtl/rib_ram_256x64.sv",
-    "rtl/rib_regfile_64x64.sv",
-    "rtl/rib_ctl_capture.sv",
-    "rtl/rib_rx_fifo.sv",
-    "rtl/rib_frame_align.sv",
-    "rtl/rib_power.sv",
-    "rtl/rib_detector.sv",
-    "rtl/rib_mask.sv",
-    "rtl/rib_delay_line.sv",
-    "rtl/rib_output.sv",
-    "rtl/rib_blanker.sv"
+    "build/src/rtl/rib_sync2.sv",
+    "build/src/rtl/rib_reset_sync.sv",
+    "build/src/rtl/rib_clock_gate.sv",
+    "build/src/rtl/rib_ram_256x64.sv",
+    "build/src/rtl/rib_regfile_64x64.sv",
+    "build/src/rtl/rib_ctl_capture.sv",
+    "build/src/rtl/rib_rx_fifo.sv",
+    "build/src/rtl/rib_frame_align.sv",
+    "build/src/rtl/rib_power.sv",
+    "build/src/rtl/rib_detector.sv",
+    "build/src/rtl/rib_mask.sv",
+    "build/src/rtl/rib_delay_line.sv",
+    "build/src/rtl/rib_output.sv",
+    "build/src/rtl/rib_blanker.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,14 +44,14 @@
   "bench": {
     "top": "sunny_rib_tb",
     "files": [
-      "rtl/rib_ram_256x128.sv",
-      "rtl/rib_collector.sv",
-      "rtl/rib_divider.sv",
-      "rtl/rib_factor_store.sv",
-      "rtl/rib_factor_unit.sv",
-      "rtl/rib_llr_scaler.sv",
-      "rtl/rib_reg_block.sv",
-      "rtl/sunny_rib.sv",
+      "build/src/rtl/rib_ram_256x128.sv",
+      "build/src/rtl/rib_collector.sv",
+      "build/src/rtl/rib_divider.sv",
+      "build/src/rtl/rib_factor_store.sv",
+      "build/src/rtl/rib_factor_unit.sv",
+      "build/src/rtl/rib_llr_scaler.sv",
+      "build/src/rtl/rib_reg_block.sv",
+      "build/src/rtl/sunny_rib.sv",
       "tb/sunny_rib_tb_clock.sv",
       "tb/sunny_rib_tb_link.sv",
       "tb/sunny_rib_tb.sv"

@@ -25,7 +25,11 @@ set slang_args {}
 foreach name $black_boxes {
   lappend slang_args --blackboxed-module $name
 }
-read_slang --top $design --keep-hierarchy --ignore-assertions -y rtl -Y .sv {*}$slang_args rtl/$design.sv
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)] && $::env(RTL_DIR) ne ""} {
+  set rtl_dir $::env(RTL_DIR)
+}
+read_slang --top $design --keep-hierarchy --ignore-assertions -y $rtl_dir -Y .sv {*}$slang_args $rtl_dir/$design.sv
 setattr -unset init
 hierarchy -check -top $design
 

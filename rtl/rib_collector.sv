@@ -119,20 +119,17 @@ module rib_collector (
 
   // PREFIX
 
-  // The first close of a window starts the symbol of the next position on
-  // every partition that joins it. The prefix holds the reset selection for
-  // position 0 until then, as PREFIX and LONGPOS are only read there.
+  // The prefix holds the reset selection for position 0 until the first
+  // lead close, as PREFIX and LONGPOS are only read there.
 
   logic [3:0] prefix_position;
-  logic       window_start;
 
   assign prefix_position = next_position == 4'd13 ? 4'd0 : next_position + 4'd1;
-  assign window_start = !window_open && close != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ctl_prefix <= long_positions[0] ? prefix_long : prefix_normal;
-    else if (window_start)
+    else if (lead_close)
       ctl_prefix <= long_positions[prefix_position] ? prefix_long : prefix_normal;
   end
 

@@ -389,21 +389,17 @@ module rib_factor_store (
 
   // DROP NOTICE
 
-  // A newer symbol under a tag, stored or dropped, ends the older factor. A
-  // drop can come while the older symbol waits for its last word to be
-  // offered, and its notice to the LLR table is held back until that factor
-  // has been written, so the older factor is kept for its own beats. A store
-  // needs no wait, because a tag is stored only after every word of the older
-  // symbol was taken, and the older factor is then written.
+  // A drop can come while the older symbol under its tag waits for its last
+  // word to be offered. Its notice to the LLR table is held back until that
+  // factor has been written, so the older factor is kept for its own beats.
 
   logic [27:0] awaiting_offer;
   logic [27:0] drop_waiting;
-  logic [27:0] store_waiting;
   logic [27:0] drop_eligible;
   logic [27:0] drop_first;
   logic [4:0]  drop_first_tag;
 
-  assign drop_eligible = (drop_waiting & ~awaiting_offer) | store_waiting;
+  assign drop_eligible = drop_waiting & ~awaiting_offer;
   assign drop_first = drop_eligible & ~(drop_eligible - 28'd1);
 
   always_comb begin
@@ -418,7 +414,6 @@ module rib_factor_store (
     if (!rst_n) begin
       awaiting_offer <= 28'd0;
       drop_waiting <= 28'd0;
-      store_waiting <= 28'd0;
       table_drop <= 1'b0;
     end else begin
       if (assign_valid)
@@ -426,7 +421,6 @@ module rib_factor_store (
       if (table_write)
         awaiting_offer[table_tag] <= 1'b0;
       drop_waiting <= (drop_waiting & ~drop_first) | (drop_request ? 28'd1 << drop_request_tag : 28'd0);
-      store_waiting <= (store_waiting & ~drop_first) | (assign_valid ? 28'd1 << assign_tag : 28'd0);
       table_drop <= drop_eligible != 28'd0;
     end
     drop_tag <= drop_first_tag;

@@ -58,21 +58,6 @@ module rib_output (
   assign close = leave_valid && !halt && gathering && leave_marker && !leave_first;
   assign current_instant = leave_marker ? 13'd0 : symbol_instant;
 
-  // SYMBOL PREFIX
-
-  // The top moves ctl_prefix at the first close of each collection window,
-  // while a partition that closes later still sends the older symbol. Each
-  // symbol therefore follows ctl_prefix through its first instants only and
-  // holds it from there to the next marker.
-  localparam logic [12:0] PREFIX_TAKEN = 13'd16;
-
-  logic [12:0] symbol_prefix;
-
-  always_ff @(posedge clk) begin
-    if (current_instant < PREFIX_TAKEN)
-      symbol_prefix <= prefix;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streaming <= 1'b0;
@@ -138,7 +123,7 @@ module rib_output (
       tally[0] <= '{
         gather: gather,
         index:  leave_index,
-        window: current_instant >= symbol_prefix,
+        window: current_instant >= prefix,
         blank:  leave_blank,
         start:  leave_marker || symbol_instant == 13'd0,
         close:  close

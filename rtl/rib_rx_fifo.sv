@@ -46,11 +46,12 @@ module rib_rx_fifo (
   logic       clear_request_core;
   logic       clear_ack;
   logic       clear_ack_rx;
+  logic       clear_demand;
+  logic       clear_demand_rx;
   logic       core_up_rx;
   logic       drop_toggle;
   logic       drop_toggle_core;
   logic [1:0] side_kind [64];
-  logic       side_counted [64];  // written while the core side was out of reset
 
   // CLOCK CROSSINGS
 
@@ -73,6 +74,12 @@ module rib_rx_fifo (
     .clk (rx_clk),
     .d   (clear_ack),
     .q   (clear_ack_rx)
+  );
+
+  rib_sync2 u_demand_sync (
+    .clk (rx_clk),
+    .d   (clear_demand),
+    .q   (clear_demand_rx)
   );
 
   rib_sync2 u_core_reset_sync (
@@ -101,8 +108,7 @@ module rib_rx_fifo (
 
   // RX SIDE
 
-  logic       link_resetting;
-  logic       cleared;
+  logic       restart;
   logic       hunting;
   logic       full;
   logic       write;
@@ -111,11 +117,10 @@ module rib_rx_fifo (
   logic [6:0] write_pointer_next;
 
   assign clear_request = rx_state[2];
-  assign link_resetting = !rx_reset_n;
-  assign cleared = write_pointer == '0 && write_gray == '0;
+  assign restart = !rx_reset_n || clear_demand_rx;
   assign hunting = rx_state == HUNT_FIRST || rx_state == HUNT;
   assign full = write_gray == {~read_gray_rx[6:5], read_gray_rx[4:0]};
-  assign write = !link_resetting && !full && (rx_state == RUN || (hunting && rx_valid && rx_marker));
+  assign write = !restart && !full && (rx_state == RUN || (hunting && rx_valid && rx_marker));
   assign drop = rx_valid && !write;
   assign write_pointer_next = write_pointer + 7'd1;
 
@@ -130,31 +135,20 @@ module rib_rx_fifo (
       write_kind = KIND_DATA;
   end
 
-  // A link reset runs the whole clear while it is held and then waits in
-  // HUNT_FIRST, so the first marker after the reset ends is written. An
-  // empty FIFO in HUNT_FIRST needs no second clear. A full FIFO in RUN drops
-  // the word and hunts for the next marker.
+  // A full FIFO in RUN drops the word and hunts for the next marker.
   always_ff @(posedge rx_clk) begin
-    case (rx_state)
-      CLEAR_REQUEST: if (clear_ack_rx && write_pointer == '0) rx_state <= CLEAR_RELEASE;
-      CLEAR_RELEASE: if (!clear_ack_rx) rx_state <= HUNT_FIRST;
-      HUNT_FIRST:
-        if (link_resetting && !cleared)
-          rx_state <= CLEAR_REQUEST;
-        else if (write)
-          rx_state <= RUN;
-      HUNT:
-        if (link_resetting)
-          rx_state <= CLEAR_REQUEST;
-        else if (write)
-          rx_state <= RUN;
-      RUN:
-        if (link_resetting)
-          rx_state <= CLEAR_REQUEST;
-        else if (!write)
-          rx_state <= HUNT;
-      default:       rx_state <= CLEAR_REQUEST;
-    endcase
+    if (restart) begin
+      rx_state <= CLEAR_REQUEST;
+    end else begin
+      case (rx_state)
+        CLEAR_REQUEST: if (clear_ack_rx && write_pointer == '0) rx_state <= CLEAR_RELEASE;
+        CLEAR_RELEASE: if (!clear_ack_rx) rx_state <= HUNT_FIRST;
+        HUNT_FIRST:    if (write) rx_state <= RUN;
+        HUNT:          if (write) rx_state <= RUN;
+        RUN:           if (!write) rx_state <= HUNT;
+        default:       rx_state <= CLEAR_REQUEST;
+      endcase
+    end
   end
 
   // The write pointer is zeroed only after the core side acknowledges, so
@@ -171,10 +165,8 @@ module rib_rx_fifo (
   end
 
   always_ff @(posedge rx_clk) begin
-    if (write) begin
+    if (write)
       side_kind[write_pointer[5:0]] <= write_kind;
-      side_counted[write_pointer[5:0]] <= core_up_rx;
-    end
   end
 
   // Only a core reset returns the toggle to 0, because the count is then
@@ -222,13 +214,20 @@ module rib_rx_fifo (
     clear_ack <= clear_request_core;
   end
 
-  assign clearing = clear_request_core || clear_ack;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      clear_demand <= 1'b1;
+    else if (clear_request_core && clear_ack)
+      clear_demand <= 1'b0;
+  end
+
+  assign clearing = clear_demand || clear_request_core || clear_ack;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       link_reset <= 1'b0;
     else
-      link_reset <= clear_request_core && !clear_ack;
+      link_reset <= clear_request_core && !clear_ack && !clear_demand;
   end
 
   // CORE READ SIDE
@@ -237,12 +236,7 @@ module rib_rx_fifo (
   logic       primed;
   logic       empty;
   logic       take;
-  logic       seeking;
-  logic       read_marker;
-  logic       discard;
-  logic       discard_counted;
   logic [6:0] read_pointer_next;
-  logic [1:0] read_kind;
   logic [1:0] head_kind;
 
   // After a clear the first read waits for a second entry. The spare entry
@@ -253,48 +247,27 @@ module rib_rx_fifo (
   assign read = !clearing && primed && !empty && (!word_valid || take);
   assign read_pointer_next = read_pointer + 7'd1;
 
-  // The entry was written at least two core cycles before its pointer
-  // arrived here, so the side-band flops are stable when they are read.
-  assign read_kind = side_kind[read_pointer[5:0]];
-  assign read_marker = read_kind[1];
-
-  // A core reset leaves the rx side running. The core side reads and
-  // discards every entry during the reset and after it up to the next
-  // marker, which it passes on as the first word. Discarded words count as
-  // drops when they arrived after the rx side saw the reset end.
-  assign discard = read && (!core_rst_n || (seeking && !read_marker));
-  assign discard_counted = discard && core_rst_n && read_kind == KIND_DATA
-                           && side_counted[read_pointer[5:0]];
-
   always_ff @(posedge core_clk) begin
-    if (clearing) begin
+    if (!core_rst_n || clearing) begin
       read_pointer <= '0;
       read_gray <= '0;
       started <= 1'b0;
-    end else if (read) begin
-      read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-      started <= 1'b1;
+      word_valid <= 1'b0;
+    end else begin
+      if (read) begin
+        read_pointer <= read_pointer_next;
+        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+        started <= 1'b1;
+      end
+      word_valid <= read || (word_valid && !take);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      seeking <= 1'b1;
-    else if (read && read_marker)
-      seeking <= 1'b0;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n || clearing)
-      word_valid <= 1'b0;
-    else
-      word_valid <= (read && !discard) || (word_valid && !take);
-  end
-
+  // The entry was written at least two core cycles before its pointer
+  // arrived here, so the side-band flops are stable when they are read.
   always_ff @(posedge core_clk) begin
     if (read)
-      head_kind <= seeking ? KIND_FIRST : read_kind;
+      head_kind <= side_kind[read_pointer[5:0]];
   end
 
   assign word_marker = head_kind[1];
@@ -303,10 +276,7 @@ module rib_rx_fifo (
 
   // DROP COUNT
 
-  logic        drop_toggle_seen;
-  logic [16:0] drop_sum;
-
-  assign drop_sum = {1'b0, dropped_count} + 17'(drop_toggle_core != drop_toggle_seen) + 17'(discard_counted);
+  logic drop_toggle_seen;
 
   always_ff @(posedge core_clk) begin
     drop_toggle_seen <= drop_toggle_core;
@@ -315,8 +285,8 @@ module rib_rx_fifo (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       dropped_count <= '0;
-    else
-      dropped_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+    else if (drop_toggle_core != drop_toggle_seen && dropped_count != 16'hFFFF)
+      dropped_count <= dropped_count + 16'd1;
   end
 
 endmodule

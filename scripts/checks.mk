@@ -15,7 +15,7 @@ OWN_CHAINS_rib_blanker ?= build/rib_blanker/reports/stitch_chains.txt
 OWN_CHAINS_sunny_rib ?= build/sunny_rib/reports/stitch_chains.txt
 OWN_CLOCK_TREE ?= 1
 OWN_VIEWS ?= build/views
-OWN_RTL ?= rtl
+OWN_RTL ?= build/src/rtl
 # Where each level's sign-off run and flow results lie (release 1.1 points them at the ECO's)
 OWN_SIGNOFF_rib_blanker ?= build/signoff/rib_blanker
 OWN_SIGNOFF_sunny_rib ?= build/signoff/sunny_rib
@@ -101,5 +101,5 @@ check-scan-shift:
 	exit $$status
 
 # RESET FROM UNKNOWN STATE
-check-reset-x:
+check-reset-x: src
 	@RTL_DIR=$(OWN_RTL) timeout 60m bash scripts/reset_x.sh
