@@ -1,4 +1,4 @@
-module floor_env #(parameter int CHECK_PAIR = 1) (
+module floor_env #(parameter int CHECK_PAIR = 1, parameter int SHADOW = 0) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pair_valid_in,
@@ -80,6 +80,7 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
   logic [9:0]  line_instant;
   logic        armed;
   logic [7:0]  key;
+  logic        key_seen;
 
   rib_delay_line_f u_delay (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .link_reset(link_reset),
@@ -104,7 +105,7 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
   logic [65:0] stat_data;
   logic [15:0] stat_dropped;
 
-  rib_output_f #(.CHECK_PAIR(CHECK_PAIR)) u_output (
+  rib_output_f #(.CHECK_PAIR(CHECK_PAIR), .SHADOW(SHADOW)) u_output (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .prefix(prefix),
     .leave_valid(leave_valid), .leave_index(leave_index), .leave_data(leave_data),
     .leave_marker(leave_marker), .leave_first(leave_first), .leave_restart(leave_restart),
@@ -112,13 +113,15 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
     .marker_instant(marker_instant), .detect_valid(detect_valid), .detect_index(detect_index),
     .detect_instant(detect_instant[7:0]), .detect_floor0(detect_floor0), .detect_floor1(detect_floor1),
     .dropped_count(dropped_count), .fft_data(fft_data), .stat_valid(stat_valid), .stat_data(stat_data),
-    .stat_ready(stat_ready), .stat_dropped(stat_dropped), .probe_armed(armed), .probe_key(key));
+    .stat_ready(stat_ready), .stat_dropped(stat_dropped), .probe_armed(armed), .probe_key(key),
+    .probe_seen(key_seen));
 
   // INDUCTIVE INVARIANTS
   // inst[k] is the instant of the pair at detector stage k: the detector's count plus the
   // pair-7 entries ahead of it.
   logic [9:0] inst [10];
   logic [3:0] seen [10];      // valid stages from 1 to k
+  logic [2:0] upcoming;       // index of the next pair out of the detector
   always_comb begin
     inst[9] = detect_instant;
     for (int k = 8; k >= 1; k--)
@@ -127,6 +130,7 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
     seen[0] = '0;
     for (int k = 1; k <= 9; k++)
       seen[k] = seen[k - 1] + 4'(valid_pipe[k]);
+    upcoming = index - 3'(seen[9]);
   end
 
   always_comb begin
@@ -135,7 +139,7 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
       for (int k = 1; k <= 9; k++) begin
         if (valid_pipe[k])
           assert (index_pipe[k] == index - 3'(seen[k]));
-        if (armed && valid_pipe[k] && inst[k][7:0] == key - 8'd1)
+        if (SHADOW == 0 && armed && valid_pipe[k] && inst[k][7:0] == key - 8'd1)
           assert (index_pipe[k] > 3'(CHECK_PAIR));
       end
       if (armed)
@@ -149,6 +153,14 @@ module floor_env #(parameter int CHECK_PAIR = 1) (
         assert (leave_index == index_pipe[2]);
       if (leave_valid && leave_marker)
         assert (leave_index == 3'd0 && marker_instant == inst[2][7:0]);
+
+      // Pair 3 of the keyed instant comes out after the arming and before its pair 7.
+      if (SHADOW == 3 || SHADOW == 4) begin
+        if (armed && !key_seen)
+          assert (key == inst[9][7:0] + 8'd1 || (key == inst[9][7:0] && upcoming <= 3'd3));
+        if (armed && key_seen)
+          assert (key == inst[9][7:0] && upcoming >= 3'd4);
+      end
     end
   end
 endmodule

@@ -3,6 +3,7 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+RTL = ROOT / "build" / "src" / "rtl"
 OUT = pathlib.Path(sys.argv[1])
 GATE = re.compile(r"rib_clock_gate\s+\w+\s*\(\s*\.clk\s*\(clk\),\s*\.enable\s*\((.*?)\),"
                   r"\s*\.scan_en\s*\(scan_en\),\s*\.gated_clk\s*\((\w+)\)\s*\);", re.S)
@@ -16,7 +17,7 @@ def swap(text, old, new):
 
 def ungated(name, new_name):
     """The module with every clock gate turned into a register enable, scan_en at 0."""
-    text = (ROOT / "rtl" / f"{name}.sv").read_text()
+    text = (RTL / f"{name}.sv").read_text()
     text = swap(text, f"module {name} (", f"module {new_name} (")
     enables = {}
 
@@ -68,20 +69,23 @@ delay = swap(delay, "  output logic [7:0]  marker_instant\n);", "  output logic 
 delay = swap(delay, "  // MARKER POSITION", "  assign probe_instant = instant;\n\n  // MARKER POSITION")
 (OUT / "rib_delay_line_f.sv").write_text(delay)
 
-# OUTPUT, WITH THE CAPTURE PROPERTY FOR ONE PAIR INDEX
+# OUTPUT, WITH THE CAPTURE PROPERTY FOR ONE PAIR INDEX AND THE SHADOW MUTANTS
 output = ungated("rib_output", "rib_output_f")
-output = swap(output, "module rib_output_f (", "module rib_output_f #(parameter int CHECK_PAIR = 1) (")
+output = swap(output, "module rib_output_f (",
+              "module rib_output_f #(parameter int CHECK_PAIR = 1, parameter int SHADOW = 0) (")
 output = swap(output, "  output logic [15:0] stat_dropped\n);",
-              "  output logic [15:0] stat_dropped,\n  output logic        probe_armed,\n  output logic [7:0]  probe_key\n);")
+              "  output logic [15:0] stat_dropped,\n  output logic        probe_armed,\n"
+              "  output logic [7:0]  probe_key,\n  output logic        probe_seen\n);")
 output = swap(output, "      floor_key <= marker_instant;\n  end\n", """      floor_key <= marker_instant;
   end
 
   always_comb begin
-    if (floor_armed && detect_valid && detect_index == 3'(CHECK_PAIR))
+    if (SHADOW == 0 && floor_armed && detect_valid && detect_index == 3'(CHECK_PAIR))
       assert (detect_instant == floor_key);
   end
 
   assign probe_armed = floor_armed;
   assign probe_key = floor_key;
 """)
+output = swap(output, "\nendmodule", "\n" + (ROOT / "tb" / "formal" / "output_shadow.svh").read_text() + "\nendmodule")
 (OUT / "rib_output_f.sv").write_text(output)
