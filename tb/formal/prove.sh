@@ -42,7 +42,7 @@ write_sby floor_pair3 prove 20 floor_env "-G SHADOW=3" "$floor_files"
 write_sby floor_pair3_always prove 20 floor_env "-G SHADOW=4" "$floor_files"
 
 # RUNS
-# The two variants that must not pass show that the harness can see the difference.
+# The variants that must not pass show that each harness can see the difference.
 status=0
 for proof in tail_valid:PASS tail_valid_free_order:FAIL floor_pair1:PASS floor_pair2:UNKNOWN \
              fetch_open:PASS fetch_age0:FAIL floor_pair3:PASS floor_pair3_always:UNKNOWN; do
