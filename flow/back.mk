@@ -29,11 +29,16 @@ sunny_rib-cts: rib_blanker-views
 	$(call stage,$*,6_route,$(BACK_COMMON) flow/route.tcl build/$*/5_cts.odb $(BLOCK_INPUTS_$*),build/$*/6_route.odb,\
 	  $(BACK_ENV) $(BACK_OPENROAD) flow/route.tcl)
 
+# SETUP BY THRESHOLD FLAVOUR
+# The last setup misses of the post-route ECO stage's database (flow/eco.mk) are mended by
+# swapping cells to a faster flavour of the same layout, so nothing moves or is routed again.
+%-vt: %-eco
+	$(call stage,$*,6_vt,$(BACK_COMMON) flow/vt_swap.tcl build/$*/6_eco.odb build/$*/6_eco.spef $(BLOCK_INPUTS_$*),build/$*/6_vt.odb,\
+	  for pass in func shift; do $(BACK_ENV) VT_PASS=$$pass $(BACK_OPENROAD) flow/vt_swap.tcl || exit 1; done)
+
 # FILL, VIEWS AND GDS
-# From the database of the post-route ECO stage (flow/eco.mk), which is the routed one
-# where nothing needed fixing.
-%-final: %-eco
-	$(call stage,$*,final,$(BACK_COMMON) flow/finish.tcl flow/gds_dates.py build/$*/6_eco.odb $(BLOCK_INPUTS_$*),build/$*/final.gds,\
+%-final: %-vt
+	$(call stage,$*,final,$(BACK_COMMON) flow/finish.tcl flow/gds_dates.py build/$*/6_vt.odb $(BLOCK_INPUTS_$*),build/$*/final.gds,\
 	  $(BACK_ENV) $(BACK_OPENROAD) flow/finish.tcl)
 
 # ROUTED PARTITION VIEWS

@@ -4,7 +4,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 read_corner_views {SS FF}
-read_db $out/6_eco.odb
+read_db $out/6_vt.odb
 set ::clock_tree_built 1
 read_constraints [constraints_file]
 
