@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Figures come from release 1.1 (runs/release_1_1.rst) unless a row names another run. Release 1.1 changed only the partition's detector, with an ECO on the partition's 1.0 database (its fourth pass). The top's layout, pins and clock trees are therefore those of release 1.0 (runs/release_1_0.rst), the top's third pass after ECO run 3 (runs/top_third_pass.rst).
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. The figures below come from release 1.1 (runs/release_1_1.rst) unless a row names another run. Release 1.1 changed only the partition's detector, with an ECO on the partition's 1.0 database (its fourth pass), so its top's layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst). Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its working-checkout figures are in runs/release_1_2_progress.rst, and they replace those below with its release run.
 
 Hand-off views
 --------------
 
-We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or writes every file from the final routed databases into ``build/handoff/<level>``, reads the partition's views back, times the top on them and flat, and checks the constraints against the project's. It runs no stage, so it must follow the last stage runs, and it fails if a file is missing or a check fails. By default it reads the release 1.1 databases (``build/eco/rib_blanker`` and ``build/eco/sunny_rib``) and takes the extraction of their sign-off runs (``build/signoff/rib_blanker_eco`` and ``build/signoff/sunny_rib_eco``). ``HANDOFF_FINAL_<level>`` and ``HANDOFF_SIGNOFF_<level>`` point it at other databases and runs, such as those of release 1.0. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
+We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or writes every file from the final routed databases into ``build/handoff/<level>``, reads the partition's views back, times the top on them and flat, and checks the constraints against the project's. It runs no stage, so it must follow the last stage runs, and it fails if a file is missing or a check fails. By default it reads the flow's final databases (``build/rib_blanker`` and ``build/sunny_rib``) and takes the extraction of the sign-off runs of ``make signoff`` (``build/signoff/<level>``). ``HANDOFF_FINAL_<level>`` and ``HANDOFF_SIGNOFF_<level>`` point it at other databases and runs. ``files.txt`` lists every file with its SHA-256 sum, and ``README.txt`` repeats the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +20,10 @@ We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or wr
      - ``final.gds`` of the level. The top's GDS contains the partitions. The SRAM macros have no layout in the kit and stay empty cells.
    * - ``<level>.lef``
      - both
-     - written by ``write_abstract_lef`` from the final database, the partition's by ``flow/views_1_1.tcl``
+     - written by ``write_abstract_lef`` from the final database, the partition's by ``flow/views.tcl``
    * - ``rib_blanker_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - partition
-     - func-mode timing views, written by ``flow/views_1_1.tcl`` from the final database, each corner in a session that loads that corner alone
+     - func-mode timing views, written by ``flow/views.tcl`` from the final database, each corner in a session that loads that corner alone
    * - ``<level>.v``
      - both
      - final netlist, without fillers and tap cells
@@ -43,7 +43,7 @@ We deliver the views with ``make handoff`` (``flow/handoff.mk``). It takes or wr
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views are the top's model of the partition at sign-off, so they must read each pin no better than flat timing does. Release 1.0's views (``flow/views.tcl``, still used by the 1.0 build) came from ``write_timing_model`` alone and, on the 1.0 databases, read the partition's pins up to 94 ps better than flat timing for setup (398 ps on the scan inputs) and 43 ps for hold (table below), for these reasons:
+The views are the top's model of the partition at sign-off, so they must read each pin no better than flat timing does. Release 1.0's views came from ``write_timing_model`` alone and, on the 1.0 databases, read the partition's pins up to 94 ps better than flat timing for setup (398 ps on the scan inputs) and 43 ps for hold (table below), for these reasons:
 
 - ``write_timing_model`` sets every derate aside while it measures, and the top does not derate check arcs, so the 5% on-chip variation inside the partition (late data, early capture clock, or the reverse for hold) was missing from every setup and hold arc.
 - The rx arcs were measured with rx_clk ideal, so they were referred to the clock at the pin. The top counts its rx budgets from that pin on the views, but flat from the rx flop nearest the rx_clk mean, whose late arrival the views left out.
@@ -51,7 +51,7 @@ The views are the top's model of the partition at sign-off, so they must read ea
 - A clock-to-output arc is one value, which the top takes late for setup and early for hold, so hold through the outputs read the slowest path.
 - The reset and scan inputs are bounded from the top's ports with ``-ignore_clock_latency``, while their arcs subtracted the partition's clock insertion.
 
-``flow/views_1_1.tcl`` keeps ``write_timing_model`` for the pins, capacitances, limits and clock tree arcs, and measures every check and clock-to-output arc again in the same session, with the partition's func SDC but its port budgets, drivers and loads held back, sign-off's 5% derates and on-chip variation, and no clock uncertainty.
+``flow/views.tcl`` keeps ``write_timing_model`` for the pins, capacitances, limits and clock tree arcs, and measures every check and clock-to-output arc again in the same session. It gives each input pin the kit's transition limit of 320 ps (``flow/pin_limits.tcl``), which ``write_timing_model`` leaves out, so that the top's repair and sign-off hold the slew at the partition pins. The arcs are measured with the partition's func SDC but its port budgets, drivers and loads held back, sign-off's 5% derates and on-chip variation, and no clock uncertainty.
 
 - A setup arc is the capture clock's period less the slack from the pin, a hold arc the negative hold slack, with each input arriving at the edge of its budget's clock. The rx inputs arrive at the rx reference register, which the partition's own rx budget names, and the control inputs at the clock pin, since the top drives them from its own registers.
 - The arcs are tables of the clock slew at the pin (2 to 80 ps) and of the data slew (2 to 500 ps) or the output load (1.44 to 92.16 fF).
