@@ -20,8 +20,6 @@ if {$pass eq "func"} {
 foreach corner $corners {
   read_spef -corner $corner $out/6_eco.spef
 }
-set_parasitics_estimate
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 proc worst_slacks {} {
   global corners
@@ -38,36 +36,77 @@ set report [open $out/reports/vt_swap_$pass.txt w]
 puts $report "corner setup/hold before: [join $corners { }]: [worst_slacks]"
 
 # SETUP BY THRESHOLD FLAVOUR
-# The last setup misses of the routed database are mended only by a faster threshold flavour
-# of the same cell, whose layout and pins are those of the cell it replaces, so no cell moves
-# and no wire changes. The margin covers the step from the flow's extraction to sign-off's.
+# The last setup misses of the routed database are mended only by the fastest threshold
+# flavour of a cell on the path, whose layout and pins are those of the cell it replaces,
+# so no cell moves and no wire changes. The swap is made in the database alone: the
+# resizer's swap reroutes the cell's nets, and this stage does not route. Each round swaps
+# the slowest stage of the worst path that misses the margin, and undoes a swap that leaves
+# negative hold. The margin covers the step from the flow's extraction to sign-off's.
 set vt_setup_margin 5.0
 set block [ord::get_db_block]
-if {$pass eq "func"} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap
-  global_route -end_incremental
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "repair_timing added $name, which a threshold swap must not"
-    }
-    set old [dict get $before $name]
-    set new [[$inst getMaster] getName]
-    if {$old ne $new} {
-      if {[string map {_L {} _R {} _SL {}} $old] ne [string map {_L {} _R {} _SL {}} $new]} {
-        error "$name changed from $old to $new, which is no threshold swap"
+set db [ord::get_db]
+
+proc stage_to_swap {path tried} {
+  set best ""
+  set best_delay 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set delay [expr {$arrival - $previous}]
+      if {![string match *_SL $master] && $name ni $tried && $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
       }
-      puts $report "swapped $name $old $new"
-      incr swapped
     }
+    set previous $arrival
+  }
+  return $best
+}
+
+set swapped 0
+if {$pass eq "func"} {
+  set tried {}
+  for {set round 0} {$round < 200} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      break
+    }
+    set name [stage_to_swap [lindex $paths 0] $tried]
+    if {$name eq ""} {
+      puts $report "no cell left to swap on the path to [get_full_name [get_property [lindex $paths 0] endpoint]]"
+      break
+    }
+    lappend tried $name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$name not found in the database"
+    }
+    set old [[$inst getMaster] getName]
+    set new [regsub {_(L|R)$} $old _SL]
+    $inst swapMaster [$db findMaster $new]
+    set hold_ok 1
+    foreach corner $corners {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.0} {
+        set hold_ok 0
+      }
+    }
+    if {!$hold_ok} {
+      $inst swapMaster [$db findMaster $old]
+      puts $report "undone $name $old $new, hold"
+      continue
+    }
+    puts $report "swapped $name $old $new"
+    incr swapped
   }
   puts $report "cells swapped: $swapped"
+  if {![design_is_routed]} {
+    error "the swaps left unrouted nets"
+  }
   write_db $out/6_vt.odb
 }
 
