@@ -22,12 +22,15 @@ set pin_order constraints/rib_blanker.pins.csv
 set place_density 0.60
 
 # CLOCK TREES
-# Means at SS with placement parasitics. The top reaches both clock pins after the same
-# 120 ps or so, the delay of its path to the core_clk pins, so that one shift clock finds
-# the pins together. Each target is the specification's flat mean (500 ps core, 420 ps rx)
-# less that delay, plus the 10 to 25 ps by which the estimate came out above the
-# extracted tree after routing.
-set clock_latency_target {core_clk 400 rx_clk 310}
+# Means at SS with placement parasitics. The top reaches both clock pins after about
+# 145 ps, the delay of its path to the core_clk pins, so that one shift clock finds the
+# pins close together. The core_clk target is the specification's flat mean of 500 ps less
+# 120 ps, plus the 10 to 25 ps by which the estimate came out above the extracted tree after
+# routing; the top's own registers then set the level. The rx_clk target puts the rx flops
+# on the senders' 420 ps: the top sets each rx_clk pin about 8 ps after the core_clk pin, and
+# the routed rx tree came out 12 ps below its estimate, which in turn came out 8 ps above
+# the target of 310 ps that left the rx flops at 458 ps.
+set clock_latency_target {core_clk 400 rx_clk 285}
 set macro_clock_lead 20.0
 set clock_leaf_slew 50.0 ;# at SS, which keeps TT near 40 ps
 set scan_reorder_chains {0 1 2 3}
@@ -35,6 +38,9 @@ set scan_reorder_chains {0 1 2 3}
 # Links on one clock leaf time at most 4.2 ps worse extracted than estimated at FF, and
 # flat timing saw no partition path worse than the partition alone.
 set shift_hold_margin 5.0
+# The top holds each partition's two clock pins within its 20 ps shift pin window at SS and
+# FF, and a path inside a block times up to 6 ps worse flat than alone.
+set shift_pin_gap 26.0
 
 # ROUTING
 set min_layer M2

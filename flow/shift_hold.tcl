@@ -37,6 +37,45 @@ if {![info exists shift_hold_margin]} {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# CROSSINGS BETWEEN THE TREES
+# The partition's shift constraints start both clock pins together, but the top reaches them
+# up to its shift pin window apart, either way round. Every path between a register of the
+# rx_clk tree and one of the core_clk tree is therefore padded to shift_pin_gap more than the
+# margin, with a delay cell in front of its endpoint, at SS and FF. Macros take both clocks
+# and are left out of both sides.
+if {[info exists shift_pin_gap]} {
+  proc tree_registers {port} {
+    return [get_cells -quiet -filter "ref_name!~fake*" [get_fanout -from [get_ports $port] -endpoints_only -only_cells -flat]]
+  }
+  set rx_registers [tree_registers rx_clk]
+  set core_registers [tree_registers core_clk]
+  set padded 0
+  for {set round 0} {$round < 8} {incr round} {
+    set endpoints {}
+    foreach corner {SS FF} {
+      foreach {from to} [list $rx_registers $core_registers $core_registers $rx_registers] {
+        foreach path [find_timing_paths -path_delay min -from $from -to $to -scenes $corner \
+            -slack_max [expr {$shift_hold_margin + $shift_pin_gap}] -group_path_count 2000 -endpoint_path_count 1] {
+          lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+      }
+    }
+    set endpoints [lsort -unique $endpoints]
+    if {![llength $endpoints]} {
+      break
+    }
+    foreach pin $endpoints {
+      incr padded
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name shift_cross_$padded
+    }
+    estimate_parasitics -placement
+  }
+  puts "crossings: $padded delay cells in $round rounds for a pin gap of $shift_pin_gap ps"
+  if {$round == 8} {
+    error "crossings still under [expr {$shift_hold_margin + $shift_pin_gap}] ps of shift hold after 8 rounds"
+  }
+}
 detailed_placement
 sta::redirect_string_begin
 set failed [catch {check_placement -verbose} message]
