@@ -452,8 +452,8 @@ set register_mean [raise_mean core_clk [get_pins [get_full_name $register_root]/
 
 # RX TREES
 # The rx path is a chain of small buffers and the core_clk path mostly wire, so from SS to
-# FF the rx pin gains about 14 ps on the core_clk pin. Set level at SS, they stood 16 ps
-# apart at FF; the rx pin is therefore set 8 ps after the core_clk pin at SS.
+# FF the rx pin gains 14 to 22 ps on the core_clk pin. The rx pin is therefore set 8 ps
+# after the core_clk pin at SS, which keeps both corners inside the shift pin window.
 set rx_pin_offset 8.0
 # A BUFx4 step of about 20 ps cannot hold the pins within the window at both corners, so
 # the rx paths are raised in the smaller steps of a BUFx2.
@@ -488,10 +488,9 @@ estimate_parasitics -placement
 raise_mean cfg_clk [get_pins [get_full_name $cfg_root]/A] $cfg_location {mean_clock_arrival cfg_clk SS} $register_mean
 
 # The partition's shift constraints start both pins together, and its rx flops should sit
-# on the senders' trees. The pins' window is derived from the partition's crossings: in its
-# shift analysis they hold with at least 30.9 ps at FF from rx_clk flops into core_clk flops
-# and 52.2 ps the other way (107.5 and 102.0 ps at SS; partition fourth pass, on its sign-off
-# parasitics). A gap of 20 ps leaves 10.9 ps for the 4 to 6 ps by which a path inside a block
+# on the senders' trees. The pins' window is derived from the partition's crossings, which
+# its shift stage pads to hold with 31 ps at SS and FF either way (shift_pin_gap in its
+# settings). A gap of 20 ps leaves 11 ps for the 4 to 6 ps by which a path inside a block
 # times worse flat than alone. The rx path is cell delay and the core_clk path mostly wire,
 # so the gap moves by about 22 ps from SS to FF, and the 15 ps of the settings cannot be met
 # at both corners by delay cells alone (runs/closure_top_trees.rst). Flat timing in shift
