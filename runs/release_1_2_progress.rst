@@ -1,7 +1,7 @@
 Release 1.2, working checkout
 =============================
 
-Release 1.2 repairs five defects of release 1.1 and is laid out anew from its RTL at both levels. This record covers the work in the working checkout up to the partition's second layout. The top is not laid out yet, and the release run is not made.
+Release 1.2 repairs five defects of release 1.1 and is laid out anew from its RTL at both levels. This record covers the work in the working checkout up to the partition's second layout and the top's tree stage on it. The top is not routed yet, and the release run is not made.
 
 RTL and sources
 ---------------
@@ -69,10 +69,36 @@ The top's tree stage (commit b66ebfd) stopped on its own check: the partitions' 
 
 The top's path to the partitions' core_clk pins takes 146.6 ps at SS, and the rx_clk pins are set about 8 ps after them. The new partition's routed rx tree averages 306 ps against 292 ps in release 1.0, so the rx flops came out 14 ps later. An earlier rx_clk pin cannot help, because the rx path is a chain of delay cells and the core_clk path mostly wire: the gap between them moves by 21.6 ps from SS to FF, and the partition pins must stay within 20 ps of each other at both corners in shift mode. That window rests on the partition's own shift hold on its crossings, which was 12.6 ps at FF (``u_fifo.side_kind`` into ``u_fifo.head_kind``), because the shift repair pads every path to the same 5 ps, while release 1.0's partition held its crossings with 30.9 ps.
 
-Commit bdc08b8 changes the partition. Its shift stage pads every path between the rx_clk and core_clk trees to 31 ps at SS and FF (the 5 ps margin plus a 26 ps pin gap, the top's window and the 6 ps by which a block can time worse flat) with a delay cell in front of the endpoint, which took 19 cells in 3 rounds on the first tree. The rx_clk target drops from 310 to 285 ps, which should bring the rx flops near 435 ps. The partition is being laid out again from synthesis on those settings.
+Commit bdc08b8 changes the partition. Its shift stage pads every path between the rx_clk and core_clk trees to 31 ps at SS and FF (the 5 ps margin plus a 26 ps pin gap, the top's window and the 6 ps by which a block can time worse flat) with a delay cell in front of the endpoint, which took 19 cells in 3 rounds on the first tree. The rx_clk target drops from 310 to 285 ps.
+
+Second partition layout
+-----------------------
+
+The partition was laid out again from synthesis at commit bdc08b8. Synthesis, floorplan and placement repeat the first layout's. The tree stage padded the crossings with 11 delay cells in 2 rounds, and the rx tree's estimate came out at 293.8 ps against the target of 285 (core_clk 433.1 ps, as before).
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   detailed route             -3.4            1.7           -1.3
+   post-route ECO             -3.7            1.2            1.1   (shift FF 3.0)
+   threshold swap              7.1            1.2            1.1
+
+The threshold stage swapped three cells to SLVT (``place2520``, ``_61736_`` and ``place2477``). On the final database the mean register insertion at SS is 400.5 ps on core_clk and 281.4 ps on rx_clk (``scripts/final_clocks.tcl``), against 306 ps of rx insertion in the first layout, so with the top's pins as in the stopped tree stage the rx flops land near 433 ps.
+
+``signoff run signoff/rib_blanker.toml -j 4 --record`` on the second layout gave SIGNOFF PASS with 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote the figures to runs/signoff.csv): setup 7.1 ps at SS, hold 3.0 ps at FF in shift mode and 5.8 ps at SS in func mode, cell area 7,167.8 um2, 47,319 placed cells, wire length 277,232 um, 63.2 mW, IR drop 0.28%, clock slew 43.9 ps at TT, and ``gatesim`` passed all 24 items on the final netlist, the new cases included. Mutants: 27 of 30 and 19 of 20, as on the RTL checks. runs/before_after_1_2.rst compares the recorded figures with release 1.1's (``scripts/record_compare.py``).
+
+The top's tree stage, run again on the new views at commit bdc08b8, now meets its checks:
+
+::
+
+   core_clk at SS: partition flops 535.2 ps, top registers 366.5 ps, level 500.0 ps
+   u_blanker0 at SS: core_clk pin -4.9 ps after rx_clk pin, rx flops at 433.7 ps
+   u_blanker0 at FF: core_clk pin 16.7 ps after rx_clk pin, rx flops at 255.1 ps
+
+The other three copies read within 1 ps of these. The top's routing, ECO, threshold and fill stages were not run in this session.
 
 Not done
 --------
 
-- The top is not laid out, so the top's sign-off, the own checks, the boundary slew at the partition pins, the hand-off and the before-and-after table against release 1.1 are not run.
+- The top is laid out only up to its tree stage, so the top's sign-off, the own checks, the boundary slew at the partition pins, the hand-off and the top's half of the before-and-after table are not run.
 - The release run is not made.
