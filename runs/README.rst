@@ -270,3 +270,36 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 6,662
      - release_1_0.rst
+   * - release 1.2, first partition layout, working checkout
+     - b66ebfd
+     - rib_blanker
+     - SIGNOFF PASS (28 checks)
+     - 7.8
+     - 0
+     - 3.5 (FF)
+     - 0
+     - 0
+     - 7,166
+     - release_1_2_progress.rst
+   * - release 1.2, second partition layout, working checkout
+     - bdc08b8
+     - rib_blanker
+     - SIGNOFF PASS (28 checks)
+     - 7.1
+     - 0
+     - 3.0 (FF)
+     - 0
+     - 0
+     - 7,168
+     - release_1_2_progress.rst
+   * - release 1.2, top tree stage on the second partition's views
+     - bdc08b8
+     - sunny_rib
+     - clock tree (rx flops 433.7 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2_progress.rst
