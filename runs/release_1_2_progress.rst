@@ -95,7 +95,7 @@ The top's tree stage, run again on the new views at commit bdc08b8, now meets it
    u_blanker0 at SS: core_clk pin -4.9 ps after rx_clk pin, rx flops at 433.7 ps
    u_blanker0 at FF: core_clk pin 16.7 ps after rx_clk pin, rx flops at 255.1 ps
 
-The other three copies read within 1 ps of these. The top's routing, ECO, threshold and fill stages were not run in this session.
+The other three copies read within 1 ps of these. The stage ended at SS setup 10.7 ps and hold 13.2 ps in func mode, 4.7 ps at FF, and shift hold 2.1 ps at FF, with placement parasitics (``build/sunny_rib/reports/cts_timing.txt``). The top's routing, ECO, threshold and fill stages were not run.
 
 Not done
 --------
