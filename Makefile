@@ -14,6 +14,12 @@ FUNC_SDC_sunny_rib ?= constraints/sunny_rib.func.sdc
 SRC := build/src
 RTL_PATCHES := $(sort $(wildcard patches/*.patch))
 RTL := $(addprefix $(SRC)/,$(sort $(wildcard rtl/*.sv)))
+# Synthesis reads the modules of its own hierarchy only, so the partition's stage hashes
+# those files and a change in the top's RTL leaves the partition's layout standing.
+RTL_rib_blanker := $(addprefix $(SRC)/rtl/,rib_blanker.sv rib_ctl_capture.sv rib_rx_fifo.sv rib_regfile_64x64.sv \
+  rib_sync2.sv rib_reset_sync.sv rib_frame_align.sv rib_detector.sv rib_power.sv rib_delay_line.sv \
+  rib_ram_256x64.sv rib_mask.sv rib_output.sv rib_clock_gate.sv)
+RTL_sunny_rib := $(RTL)
 MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
@@ -59,7 +65,7 @@ endef
 sunny_rib-synth: rib_blanker-synth
 
 %-synth: src
-	$(call stage,$*,1_synth,$(FLOW_COMMON) flow/synth.tcl flow/scan.tcl $(RTL) $(if $(filter sunny_rib,$*),build/rib_blanker/1_yosys.v),build/$*/1_synth.v,\
+	$(call stage,$*,1_synth,$(FLOW_COMMON) flow/synth.tcl flow/scan.tcl $(RTL_$*) $(if $(filter sunny_rib,$*),build/rib_blanker/1_yosys.v),build/$*/1_synth.v,\
 	  LEVEL=$* RTL_DIR=$(SRC)/rtl $(YOSYS) -c flow/synth.tcl && LEVEL=$* $(OPENROAD) flow/scan.tcl)
 
 # FLOORPLAN
