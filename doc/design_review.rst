@@ -65,7 +65,7 @@ Function
    * - S5
      - One prefix register gives a 64-sample error in N on every long-prefix symbol, or on every normal one.
      - serious
-     - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects the prefix for each symbol over ``ctl_prefix`` at the first close of its collection window, and each partition holds it for that symbol.
+     - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects each symbol's prefix over ``ctl_prefix`` before the symbol starts, and each partition holds it for that symbol (specification, Partition edge).
      - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions)
      - passes
    * - S6

@@ -108,7 +108,7 @@ Receive links
 
 Each link delivers one word per ``rx_clk`` cycle while ``rxP_valid`` is high. A frame is four words (antennas 0-3, 4-7, 8-11, 12-15). ``rxP_marker`` is high on word 0 of the frame that starts a symbol.
 
-- After any reset of the partition (its ``rx_rst_n``, or ``core_rst_n``), words are dropped until the first word with ``rxP_marker`` high. Dropped words are counted in ``RXDROP``. Words that arrive while the link reset is in effect are counted. Words that arrive during a core reset are not, because ``RXDROP`` is held at 0.
+- After any reset of the partition (its ``rx_rst_n``, or ``core_rst_n``), words are dropped until the first word with ``rxP_marker`` high. Dropped words are counted in ``RXDROP``. Words that arrive while the link reset is in effect are counted. Words that arrive during a core reset are not, because ``RXDROP`` is held at 0, and those of the first three rx_clk cycles after it ends may not be.
 - From that marker on, every ``rx_clk`` cycle is one word position. A cycle with ``rxP_valid`` low is taken as a lost word: its samples reach the FFT as zero, with the fill flag set. The frame position and the delay therefore hold across a gap.
 - A marker on a word other than word 0 ends the current frame early. The rest of that frame is filled, and the marker word starts a new frame.
 - The link must not run faster than the partition reads: at most one word every two core cycles on average, counting the filled positions of a frame cut by a marker as words. If the receive FIFO is full, the word is dropped and counted, and the partition drops words until the next marker. The frame cut there is filled, and the detector keeps its state, since an overflow is not a restart. A marker still in the delay line may be lost, and the symbols on either side of it then leave as one.
@@ -182,7 +182,7 @@ Each beat is scaled by the combined factor ``c`` of its tag. For each lane, with
 
 A tag's factor is valid from the moment its last ``eq_`` word is first offered. A beat whose tag has no valid factor passes unscaled (``c`` = 32768) and is counted in ``UNSCALED``. Tags 28 to 31 are never valid.
 
-A tag's factor stays valid until a newer symbol under the tag is stored or dropped. The older factor then serves the older symbol's LLRs until the first accepted beat with ``tlast`` high under that tag, or ends at once if such a beat was accepted after the older factor was stored. Later beats under the tag pass unscaled until the newer symbol's factor is valid.
+A tag's factor stays valid until a newer symbol under the tag is stored or dropped. The older factor then serves the older symbol's LLRs until the first accepted beat with ``tlast`` high under that tag, or ends at once if such a beat was accepted after the older symbol was stored. Later beats under the tag pass unscaled until the newer symbol's factor is valid.
 
 The order between a tag's factor becoming valid and a beat of that tag arriving is free: a beat accepted before the factor is valid passes unscaled. The demapper is expected to send a symbol's LLRs after its ``eq_`` words.
 
@@ -268,7 +268,7 @@ An access is a four-phase handshake on ``cfg_clk``. The requester sets ``cfg_wri
 
 Other indices read 0 and ignore writes. Bits not listed read 0. Fields of a register with fewer averages than three are stored but unused.
 
-A write to a detector register takes effect on every antenna within 8 core cycles of ``cfg_ack`` rising. Which sample is the first to see it is free. ``PREFIX`` and ``LONGPOS`` are read at the first close of each collection window for the symbol that starts there, so a write takes effect from the first symbol that starts after it. The symbol of tag 0 uses the prefix that the reset values select for slot position 0. ``COLLECT`` takes effect at the next window.
+A write to a detector register takes effect on every antenna within 8 core cycles of ``cfg_ack`` rising. Which sample is the first to see it is free. A write to ``PREFIX`` or ``LONGPOS`` takes effect from the second symbol that starts on the lead partition after it. Whether the first one takes it is free. The symbol of tag 0 uses the prefix that the reset values select for slot position 0. ``COLLECT`` takes effect at the next window.
 
 Detection threshold
 -------------------

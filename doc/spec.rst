@@ -109,7 +109,7 @@ After a core reset, and from the first marker after a link reset, the partition 
 Symbol statistics
 ~~~~~~~~~~~~~~~~~
 
-A symbol runs from an instant with a marker to the instant before the next marker, counted where the samples leave the delay line. ``i`` is the instant's index within its symbol. The FFT window is the instants with ``i >= prefix``, where ``prefix`` is the symbol's own prefix, which the top sets at the first close of the collection window where the symbol starts (see Partition edge).
+A symbol runs from an instant with a marker to the instant before the next marker, counted where the samples leave the delay line. ``i`` is the instant's index within its symbol. The FFT window is the instants with ``i >= prefix``, where ``prefix`` is the symbol's own prefix. A symbol's own prefix is that of the slot position of the tag whose window its records join (see Partition edge).
 
 For each antenna and symbol:
 
@@ -243,14 +243,14 @@ Every ``stat_`` and ``ctl_`` bit is registered on both sides of the edge.
      - ``HANGOVER``
    * - ``ctl_prefix[12:0]``
      - in
-     - prefix of the symbol that starts at the window's first close
+     - prefix of the next symbol to start
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - chains 0-2 on core_clk, chain 3 on rx_clk
 
 A close loads the 16 records into the holding set and offers them in antenna order. Each ``stat_ready`` pulse takes the record on offer, and the next one is on offer within 3 cycles; the top leaves at least 4 cycles between pulses. After the last record ``stat_valid`` falls. A close that comes before every record was taken reloads the holding set and starts again at antenna 0. ``stat_valid`` is low from each close until antenna 0 of the new set is on offer.
 
-The top changes ``ctl_prefix`` at the first close of each collection window, to the prefix of the symbol that starts there. A partition takes ``ctl_prefix`` over the first 16 instants of each symbol that leave its delay line and holds it until the next marker leaves, so a partition that closes after the first close of the window still judges its last instants by the older symbol's prefix.
+The top changes ``ctl_prefix`` only while no collection window is open and no partition has started a symbol (a valid FFT word with the marker flag) for 256 core cycles, about 29 instants. It then shows the prefix of the tag that the next symbol will get: the tag after that of the lead's open symbol, or the lead's next tag while the lead has sent no valid FFT word for 32 core cycles, since a symbol that the lead abandons closes in a window that gives no tag. After a core reset it holds the reset selection for slot position 0 until the lead has started its first symbol. A partition judges each of the first 16 instants of a symbol that leave its delay line by ``ctl_prefix`` as it stands, and holds that value from there until the next marker leaves. The prefix is therefore in place before any partition starts the symbol, however far it runs ahead of the lead within the window, and stays until every partition has taken it.
 
 Wrappers
 ~~~~~~~~
