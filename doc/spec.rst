@@ -332,7 +332,7 @@ The plan sized the partition at about 25,000 cells and the top at about 17,000. 
 
 The plan gave its two totals only. We derived its split by unit from the state that this note names for each unit, and shared each total out in proportion to those bits. That comes to 5.2 cells a bit in the partition and 5.6 at the top, close to the 4 cells a bit at which finding R18 sized a collector of records. The bit counts are in the second column.
 
-Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, at commit 6bd0c51, whose RTL is that of the RTL freeze (89e9aed). The cells of each unit agree with runs/synth_num_lengths.rst, which counts each ``rib_power`` inside its parent. Area is the mapped standard-cell area before the scan swap, which adds 647 um2 in the partition and 470 um2 at the top. Flattening and tie cells move the totals by less than 0.2%, to the 45,728 and 42,645 cells that sign-off and the flow report. Release 1.2 adds flops that the tables leave out: a counted flag for each entry of ``rib_rx_fifo`` (64, while the core reset's clear request and its synchroniser go), the symbol's prefix in ``rib_output`` (13) and a store notice for each tag in ``rib_factor_store`` (28).
+Cells and flops come from ``flow/synth.tcl``'s mapping with the hierarchy kept, at commit 6bd0c51, whose RTL is that of the RTL freeze (89e9aed). The cells of each unit agree with runs/synth_num_lengths.rst, which counts each ``rib_power`` inside its parent. Area is the mapped standard-cell area before the scan swap, which adds 647 um2 in the partition and 470 um2 at the top. Flattening and tie cells move the totals by less than 0.2%, to the 45,728 and 42,645 cells that sign-off and the flow report. Release 1.2 adds flops that the tables leave out: a counted flag for each entry of ``rib_rx_fifo`` (64, while the core reset's clear request and its synchroniser go), the symbol's prefix in ``rib_output`` (13), a store notice for each tag in ``rib_factor_store`` (28), and the prefix hold of ``rib_collector`` with its FFT flags, hold count and lead idle count (24).
 
 .. list-table:: Partition ``rib_blanker``
    :header-rows: 1
