@@ -25,7 +25,7 @@ WORKLOAD_SYMBOLS = 3    # about 6 MB of case files each
 # EVENT KINDS
 CFG_WRITE, CFG_READ = 0x01, 0x02
 CORE_RESET, RX_RESET, CFG_RESET = 0x10, 0x11, 0x15
-EQ_LOW, TREADY_RANDOM = 0x20, 0x21
+EQ_LOW, TREADY_RANDOM, EQ_OFFER_HOLD = 0x20, 0x21, 0x22
 RX_PERIOD, RX_PHASE = 0x30, 0x34
 END = 0xFF
 
@@ -177,6 +177,7 @@ class Case:
         self.eq_low = []
         self.tready_random = []
         self.beats = None
+        self.offer_hold = None
         self.model = None
 
     def quiet_time(self):
@@ -208,7 +209,7 @@ class Case:
                         core_resets=self.core_resets, rx_resets=self.rx_resets,
                         writes=self.writes, eq_ready_low=self.eq_low,
                         tready_random=tready, random_ready=random, cfg_shift=shift,
-                        release=RELEASE)
+                        release=RELEASE, offer_hold=self.offer_hold)
 
     def run(self):
         model = self.model_for()
@@ -259,6 +260,8 @@ class Case:
             events.append((0, RX_PHASE + p, 0, plan.phase_fs))
             if plan.period_fs != rm.RX_PERIOD_FS:
                 events.append((0, RX_PERIOD + p, 0, plan.period_fs))
+        if self.offer_hold:
+            events.append((0, EQ_OFFER_HOLD, 0, self.offer_hold[1]))
         for time, addr, value in self.writes:
             events.append((time, CFG_WRITE, addr, value))
         for time, addr in self.reads:
@@ -308,8 +311,11 @@ class Case:
             lines.append(f"{value:055x}")
         counts.append(write_lines(folder, "eq.hex", lines))
         beats = self.beats or []
-        lines = [f"{(after << 136) | (int(tlast) << 133) | (tag << 128) | data:037x}"
-                 for after, tlast, tag, data in beats]
+        lines = []
+        for beat in beats:
+            after, tlast, tag, data = beat[:4]
+            offer = len(beat) > 4 and beat[4]
+            lines.append(f"{(after << 136) | (int(offer) << 134) | (int(tlast) << 133) | (tag << 128) | data:037x}")
         counts.append(write_lines(folder, "llr_in.hex", lines))
         lines = [f"{(int(drop) << 134) | (int(tlast) << 133) | (tag << 128) | data:034x}"
                  for drop, tlast, tag, data in self.expected]
@@ -567,8 +573,11 @@ def case_cfg():
         at = plans[0].time(n) + 250
         case.write(at, addr, value)
         case.read(at + 1300, addr)
-    case.write(plans[0].time(m[2] + 60), rm.PREFIX, 0x01600100)
-    case.read(plans[0].time(m[2] + 160), rm.PREFIX)
+    # A PREFIX write may or may not reach the first symbol that starts on the lead after
+    # it, so it lands before symbol 0 leaves the delay line and symbol 1 is the first to
+    # take it.
+    case.write(plans[0].time(m[0] + 100), rm.PREFIX, 0x01600100)
+    case.read(plans[0].time(m[0] + 160), rm.PREFIX)
     case.write(plans[0].time(m[4] + 150), rm.COLLECT, 0x000100F0)
     case.read(plans[0].time(m[4] + 250), rm.COLLECT)
     case.closing(COUNTERS + [("r", rm.RXDROP), ("r", rm.RXDROP + 1)])
@@ -1469,6 +1478,234 @@ def check_prefix_lag(case):
           "prefix would change")
 
 
+# RELEASE 1.2 PREFIX AND OLDER-FACTOR CASES
+# Every symbol takes the prefix of the tag whose window its records join, so the cases below
+# pulse the last instants or the middle of a window, where a prefix taken from the wrong tag
+# or at the wrong instant moves N or B.
+
+def reach_back_pulses(scene, m, lengths, prefixes, reach_of):
+    """A pulse in the prefix of each symbol that blanks the last instants of the one before."""
+    for k in range(1, len(lengths)):
+        for p in range(rm.PARTITIONS):
+            for a in range(rm.ANTENNAS):
+                reach = reach_of(k, p, a, lengths[k - 1] - prefixes[k - 1])
+                scene.pulse(m[k] + rm.REACH_BACK - reach, 20, partitions=[p], antennas=[a])
+
+
+FIRST_LENGTHS = [334, 331, 337, 330, 339, 333, 336, 332]
+FIRST_LEADS = (24, 30, 0, 40)           # rx_clk cycles behind partition 2
+FIRST_PULSE = (1120, 5)                 # amplitude and instants of the mid-window pulse
+
+
+def case_first_instants():
+    lengths = FIRST_LENGTHS
+    scene, m = short_scene(131, lengths)
+    amplitude, length = FIRST_PULSE
+    scene.pulse(m[1] + 150, length, partitions=[2], antennas=[0], amplitude=amplitude)
+    for k in (3, 5, 7):
+        scene.pulse(m[k] + 150, length, antennas=range(4), amplitude=amplitude)
+    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=500000)
+             for p, lag in enumerate(FIRST_LEADS)]
+    case = Case("first_instants", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.PREFIX, 0x01200002)
+    case.write(800, rm.LONGPOS, 0x1555)
+    case.write(1200, rm.COLLECT, 256)
+    case.closing(COUNTERS + [("r", rm.PREFIX), ("r", rm.LONGPOS), ("r", rm.COLLECT)])
+    return case
+
+
+def check_first_instants(case):
+    """Partition 2 closes first in every window, and tag 1's window starts at instant 2."""
+    for symbol in case.model.symbols:
+        first = min(symbol.members, key=lambda close: close.time)
+        if first.partition != 2 or len(symbol.members) != rm.PARTITIONS:
+            raise AssertionError(f"first_instants: tag {symbol.tag} does not open with partition 2")
+    tag_1 = case.model.symbols[1]
+    record = next(c for c in tag_1.members if c.partition == 2).records[0]
+    if tag_1.prefix != 2 or record[0] != FIRST_LENGTHS[1] - 2 or not 0 < record[1] < record[0]:
+        raise AssertionError(f"first_instants: tag 1 gives prefix {tag_1.prefix} and record {record[:2]}")
+    gain, noise, _ = rm.antenna_factors(*record)
+    print(f"first_instants: tag 1 partition 2 antenna 0 N {record[0]} B {record[1]}, "
+          f"gain {gain:#06x} noise scale {noise:#06x}")
+
+
+ZERO_LENGTHS = [8479, 8191]             # 288 + 8,191, then a window of the whole symbol
+ZERO_FILL = (1000, 6000)                # first instant and instants without word 0
+
+
+def case_prefix_zero():
+    lengths = ZERO_LENGTHS
+    scene, m = short_scene(132, lengths)
+    plan = LinkPlan(scene, 0, m)
+    # Word 0 goes missing for 6,000 instants of the second symbol, which blanks antennas
+    # 0 to 3 as fill. With that many blanked instants the gain moves when N does.
+    first = plan.index(m[1] + ZERO_FILL[0])
+    for n in range(ZERO_FILL[1]):
+        plan.lines[first + 4 * n] = (0, 0, 0)
+    case = Case("prefix_zero", scene, idle_plans(scene, [plan], [0]))
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.PREFIX, 0x01200000)
+    case.write(800, rm.LONGPOS, 1)
+    case.closing(COUNTERS + [("r", rm.PREFIX), ("r", rm.LONGPOS)])
+    return case
+
+
+def check_prefix_zero(case):
+    """Both windows hold 8,191 instants, the second from instant 0."""
+    tags = case.model.symbols
+    records = [s.members[0].records[0] for s in tags]
+    if [s.prefix for s in tags] != [288, 0] or [r[0] for r in records] != [rm.COUNT_MAX] * 2:
+        raise AssertionError(f"prefix_zero: prefixes {[s.prefix for s in tags]}, records {records}")
+    count, blanked = records[1][:2]
+    gain, noise, _ = rm.antenna_factors(*records[1])
+    if not 0 < blanked < count - 1 or (4096 * (count - 1)) // (count - 1 - blanked) == gain:
+        raise AssertionError(f"prefix_zero: antenna 0 of tag 1 keeps its gain without instant 0")
+    print(f"prefix_zero: antenna 0 of tag 1 N {records[1][0]} B {records[1][1]} "
+          f"P {records[1][2]:#06x}, gain {gain:#06x} noise scale {noise:#06x}")
+
+
+NO_LEAD_LENGTHS = [334, 331, 330, 338, 333, 336, 330, 339, 332, 335]
+NO_LEAD_LONGPOS = 0x1555
+NO_LEAD_PREFIX = 0x01400120             # 288 normal, 320 long
+NO_LEAD_LINES = (32, 0, 33, 72)         # rx_clk cycles behind partition 1
+LEAD_RESET_LINES = (32, 0, 33, 48)      # partition 3 inside the window of the others
+
+
+def no_lead_scene(seed, lengths, marked, lines):
+    """Links 1 ahead of the lead, 2 just behind it and 3 well behind, reach-back pulses."""
+    scene, m = short_scene(seed, lengths)
+    long_prefix, normal_prefix = NO_LEAD_PREFIX >> 16, NO_LEAD_PREFIX & 0x1FFF
+    prefixes = [long_prefix if (NO_LEAD_LONGPOS >> (k % rm.SLOT)) & 1 else normal_prefix
+                for k in range(len(lengths))]
+
+    def reach_of(k, p, a, window):
+        if (k - 1, p, a) in marked:
+            return marked[(k - 1, p, a)]
+        return 3 + (3 * a + 7 * p + 5 * k) % 38
+
+    reach_back_pulses(scene, m, lengths, prefixes, reach_of)
+    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=500000)
+             for p, lag in enumerate(lines)]
+    return scene, m, plans
+
+
+def case_no_lead_close():
+    # symbol 1 (tag 1) ends with 31 blanked instants on partition 0 antenna 14
+    scene, m, plans = no_lead_scene(133, NO_LEAD_LENGTHS, {(1, 0, 14): 31}, NO_LEAD_LINES)
+    case = Case("no_lead_close", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.PREFIX, NO_LEAD_PREFIX)
+    case.write(800, rm.LONGPOS, NO_LEAD_LONGPOS)
+    case.write(1200, rm.COLLECT, 16)
+    case.closing(COUNTERS + [("r", rm.COLLECT)])
+    return case
+
+
+def check_no_lead_close(case):
+    """Partitions 1 and 3 close alone, and tag 1 gives antenna 14 of partition 0 N 43 and B 31."""
+    model = case.model
+    for symbol in model.symbols:
+        if sorted(c.partition for c in symbol.members) != [0, 2]:
+            raise AssertionError(f"no_lead_close: tag {symbol.tag} joins partitions "
+                                 f"{[c.partition for c in symbol.members]}")
+    record = next(c for c in model.symbols[1].members if c.partition == 0).records[14]
+    if record[:2] != (43, 31):
+        raise AssertionError(f"no_lead_close: tag 1 antenna 14 gives {record[:2]}")
+    gain, noise, _ = rm.antenna_factors(*record)
+    print(f"no_lead_close: {sum(n for _, n in model.counters[rm.MISSING])} closes without a tag, "
+          f"tag 1 antenna 14 gain {gain:#06x} noise scale {noise:#06x}")
+
+
+LEAD_RESET_LENGTHS = [334, 331, 336, 338, 330, 333, 339, 330, 335, 332, 337, 331, 334, 330, 336]
+LEAD_RESETS = ((3, 80), (6, 100), (9, 120), (12, 140))   # symbol and instant of the link reset
+LEAD_RESET_HOLD = 100
+
+
+def case_lead_reset():
+    # symbol 4 (tag 2) ends with 33 blanked instants on partition 2 antenna 4 (antenna 36)
+    scene, m, plans = no_lead_scene(134, LEAD_RESET_LENGTHS, {(4, 2, 4): 33}, LEAD_RESET_LINES)
+    case = Case("lead_reset", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.PREFIX, NO_LEAD_PREFIX)
+    case.write(800, rm.LONGPOS, NO_LEAD_LONGPOS)
+    for k, instant in LEAD_RESETS:
+        at = int(plans[0].time(m[k] + instant)) + 0.5
+        case.rx_resets[0].append((at, LEAD_RESET_HOLD))
+    case.closing(COUNTERS)
+    return case
+
+
+def check_lead_reset(case):
+    """Each reset leaves two windows without a lead close, and tag 2 takes the long prefix."""
+    model = case.model
+    tags = [symbol.tag for symbol in model.symbols]
+    if len(tags) != len(LEAD_RESET_LENGTHS) - 2 * len(LEAD_RESETS):
+        raise AssertionError(f"lead_reset: {len(tags)} tagged symbols")
+    if any(len(symbol.members) != rm.PARTITIONS for symbol in model.symbols):
+        raise AssertionError("lead_reset: a tagged window lacks a partition")
+    tag_2 = model.symbols[2]
+    record = next(c for c in tag_2.members if c.partition == 2).records[4]
+    if tag_2.prefix != NO_LEAD_PREFIX >> 16 or record[:2] != (10, 10):
+        raise AssertionError(f"lead_reset: tag 2 prefix {tag_2.prefix}, antenna 36 {record[:2]}")
+    print(f"lead_reset: {len(tags)} tagged symbols, "
+          f"{sum(n for _, n in model.counters[rm.MISSING])} closes without a tag")
+
+
+EARLY_SYMBOLS = 30
+EARLY_BEATS = 6
+EARLY_HOLD = 60                 # core cycles of eq_ready low after the beats
+EARLY_LANES = (41, 127, -128, 127)
+EARLY_BLANKED = 5               # antennas whose window of symbol 0 is blanked
+
+
+def case_early_tlast():
+    rng = np.random.default_rng(35)
+    lengths = [int(n) for n in rng.integers(320, 331, EARLY_SYMBOLS)]
+    scene, m = short_scene(135, lengths)
+    # A pulse in symbol 1's prefix blanks symbol 0's whole window on five antennas,
+    # so symbol 0's factor lies near 0.92.
+    scene.pulse(m[1] + rm.REACH_BACK - 45, 20, partitions=[0], antennas=range(EARLY_BLANKED))
+    plans = [LinkPlan(scene, p, m, phase_fs=450000 + 300000 * p) for p in range(4)]
+    case = Case("early_tlast", scene, plans)
+    case.offer_hold = (EARLY_BEATS, EARLY_HOLD)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.closing(COUNTERS)
+    return case
+
+
+def early_tlast_beats(case):
+    """Six beats of each symbol as soon as its first eq word is on offer, tlast on the last."""
+    model = case.model
+    rng = np.random.default_rng(37)
+    stored = model.stored()
+    if len(stored) < rm.TAGS + 1 or [s.ordinal for s in stored] != list(range(len(stored))):
+        raise AssertionError("early_tlast: a symbol up to the second tag 0 was dropped")
+    beats = []
+    for symbol in stored:
+        for k in range(EARLY_BEATS):
+            data = llr_data(rng)
+            if symbol.ordinal == rm.TAGS and k == 0:
+                data &= ~0xFFFFFFFF
+                for lane, value in enumerate(EARLY_LANES):
+                    data |= (value & 0xFF) << (8 * lane)
+            beats.append((symbol.eq_count - 15, k == EARLY_BEATS - 1, symbol.tag, data, True))
+
+    # Every beat comes before its own symbol's factor, and the tag 0 factor ends at the
+    # second store, so all beats pass unscaled.
+    expected = model.run_llr(beats)
+    for index, beat in enumerate(beats):
+        if expected[index][3] != beat[3]:
+            raise AssertionError(f"early_tlast: beat {index} is scaled")
+    older = stored[0].factor
+    shown = [rm.scale_llr(value, older) for value in EARLY_LANES]
+    if older == rm.UNSCALED_FACTOR or shown == list(EARLY_LANES):
+        raise AssertionError(f"early_tlast: symbol 0's factor {older} would leave the lanes unchanged")
+    print(f"early_tlast: symbol 0's factor {older}, which would give {shown} on beat "
+          f"{rm.TAGS * EARLY_BEATS} of {len(beats)}")
+    return beats
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1498,6 +1735,11 @@ REPAIR_BUILDERS = {
     "settle_raise": (case_settle_raise, None),
     "tag_reuse": (case_tag_reuse, tag_reuse_beats),
     "prefix_lag": (case_prefix_lag, None),
+    "first_instants": (case_first_instants, None),
+    "prefix_zero": (case_prefix_zero, None),
+    "no_lead_close": (case_no_lead_close, None),
+    "lead_reset": (case_lead_reset, None),
+    "early_tlast": (case_early_tlast, early_tlast_beats),
 }
 
 CHECKS = {
@@ -1506,6 +1748,10 @@ CHECKS = {
     "restart_rx": check_restart,
     "settle_raise": check_settle_raise,
     "prefix_lag": check_prefix_lag,
+    "first_instants": check_first_instants,
+    "prefix_zero": check_prefix_zero,
+    "no_lead_close": check_no_lead_close,
+    "lead_reset": check_lead_reset,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,

@@ -22,11 +22,10 @@ LATENCY = 20.0          # rx line to the detector and the close
 EDGE_MARGIN = 60.0      # valid words this close to a reset leave RXDROP open
 SYNC_MARGIN = 0.25      # a release this close to an rx edge leaves its cycle count open
 RESET_CYCLES = 3        # a reset ends this many cycles of its own clock after its release
-CLOSE_MARGIN = 40.0     # closes this close to a window edge are ambiguous
+CLOSE_MARGIN = 10.0     # closes this close to the end of a window are ambiguous
 RECORD_TIME = 1100.0    # close to stored symbol, record fetch included
 CFG_EFFECT = (-40.0, 400.0)  # a write lands within this span of its start
 EQ_LATE = 1024 * CORE_NS
-RESTART_PREFIX_MARGIN = (1100.0, 300.0)  # window start to lead close, then 16 instants
 
 NO_LINE = 0xFFFFF
 
@@ -127,10 +126,13 @@ def scale_beat(data, factor):
 
 def end_factor(entry):
     """A newer symbol under the tag, stored or dropped, ends the older factor."""
+    # The older factor ends at once if a tlast came after the older symbol's own
+    # notice, else with the next tlast. From here on a tlast is the newer symbol's.
     if entry["closed"]:
         entry["valid"] = False
     else:
         entry["pending"] = True
+    entry["closed"] = False
 
 
 # THRESHOLD CODES
@@ -197,6 +199,7 @@ class RegisterTimeline:
         self.core_resets = sorted(core_resets)
         self.starts = []
         self.events = []
+        self.timed = []
         self.status_clears = []
         for start, addr, value in sorted(writes):
             landing = start + 100.0 + shift
@@ -210,6 +213,7 @@ class RegisterTimeline:
             self.starts.append((start, addr, landing - 100.0 - shift))
             if addr in WRITE_MASKS:
                 self.events.append((landing, addr, value & WRITE_MASKS[addr]))
+                self.timed.append((landing - 100.0 - shift, landing, addr, value & WRITE_MASKS[addr]))
             if addr == STATUS and value & 1:
                 self.status_clears.append(landing)
         self.events.sort()
@@ -230,6 +234,26 @@ class RegisterTimeline:
 
     def value(self, addr, time):
         return self.values(time)[addr]
+
+    def states(self, addrs, low, high):
+        """Values of addrs with none, then each in turn, of the writes that may land from low to high."""
+        last_reset = max([start for start, _ in self.core_resets if start <= high], default=None)
+        if last_reset is not None and last_reset > low:
+            raise TimingError(f"a core reset at {last_reset:.0f} ns falls between {low:.0f} and {high:.0f} ns")
+        regs = dict(RESET_VALUES)
+        free = []
+        for base, landing, addr, value in self.timed:
+            if last_reset is not None and landing < last_reset:
+                continue
+            if base + CFG_EFFECT[1] < low:
+                regs[addr] = value
+            elif base + CFG_EFFECT[0] <= high and addr in addrs:
+                free.append((addr, value))
+        states = [dict(regs)]
+        for addr, value in free:
+            regs[addr] = value
+            states.append(dict(regs))
+        return states
 
     def quiet(self, addrs, low, high):
         """True when no write to addrs can land between low and high."""
@@ -359,7 +383,7 @@ def build_instants(lines, start, stop):
 # PARTITION
 
 class Close:
-    __slots__ = ("partition", "time", "push", "leave", "last_word", "records", "prefix")
+    __slots__ = ("partition", "time", "push", "leave", "last_word", "records", "symbol")
 
     def __init__(self, partition, time, push, leave):
         self.partition = partition
@@ -368,7 +392,7 @@ class Close:
         self.leave = leave
         self.last_word = None
         self.records = None
-        self.prefix = None      # of the symbol that this close starts
+        self.symbol = None      # tagged symbol of the window, None in a window without a lead close
 
 
 class Segment:
@@ -651,11 +675,13 @@ class Partition:
 
     # SYMBOL STATISTICS
 
-    def gather(self, prefix_at, prefix_changes):
+    def gather(self):
         for segment in self.segments:
             if segment is None:
                 continue
             closes = {close.leave: close for close in segment.closes}
+            marks = [leave for leave, item in enumerate(segment.leaving) if item[1]]
+            ends = dict(zip(marks, marks[1:]))
             count = [0] * ANTENNAS
             blanked = [0] * ANTENNAS
             power = [0] * ANTENNAS
@@ -670,11 +696,10 @@ class Partition:
                              float18(power[a]), float18(floors[a]))
                             for a in range(ANTENNAS)]
                         close.last_word = segment.first_index + PAIRS * leave - 1
-                        prefix = close.prefix
-                    else:
-                        prefix = prefix_at(time)
-                        if leave == 0:
-                            check_restart_prefix(self.index, time, prefix_changes)
+                    # A symbol takes the prefix of the tag whose window its records join.
+                    # Records that join no tagged window are never read, so any prefix will do.
+                    ending = closes.get(ends.get(leave))
+                    prefix = ending.symbol.prefix if ending is not None and ending.symbol else 0
                     count = [0] * ANTENNAS
                     blanked = [0] * ANTENNAS
                     power = [0] * ANTENNAS
@@ -687,14 +712,6 @@ class Partition:
                         else:
                             power[a] += powers[a]
                 index += 1
-
-
-def check_restart_prefix(partition, time, prefix_changes):
-    """The first symbol after a restart takes the prefix in force as it starts to leave."""
-    for change_time, old, new in prefix_changes:
-        if change_time - RESTART_PREFIX_MARGIN[0] <= time <= change_time + RESTART_PREFIX_MARGIN[1]:
-            raise TimingError(f"partition {partition}: first symbol after a restart starts "
-                              f"at {time:.0f} ns, near a prefix change at {change_time:.0f} ns")
 
 
 # TOP
@@ -715,6 +732,9 @@ class Symbol:
         self.done_time = (0.0, 0.0)
         self.eq_count = 0
         self.ordinal = 0
+        self.lead_close = None
+        self.prefix = None
+        self.offer_time = (0.0, 0.0)    # of the first word
 
 
 class Model:
@@ -722,7 +742,7 @@ class Model:
 
     def __init__(self, links, core_resets=(), rx_resets=None, writes=(),
                  eq_ready_low=(), tready_random=(), random_ready=False,
-                 cfg_shift=0.0, core_period_fs=CORE_PERIOD_FS, release=None):
+                 cfg_shift=0.0, core_period_fs=CORE_PERIOD_FS, release=None, offer_hold=None):
         self.links = links
         self.release = checked_release(release)
         self.core_resets = merge_resets(core_resets)
@@ -731,6 +751,7 @@ class Model:
         self.eq_ready_low = sorted(eq_ready_low)
         self.tready_random = sorted(tready_random)
         self.random_ready = random_ready
+        self.offer_hold = offer_hold    # (beats, cycles) that hold eq_ready at each symbol's first word
         self.core_ns = core_period_fs * 1e-6
         self.registers = RegisterTimeline(self.writes, self.core_resets, cfg_shift)
         self.partitions = []
@@ -741,7 +762,6 @@ class Model:
         self.counters = {MISSING: [], DROPPED: [], UNSCALED: []}
         self.prefix_points = []
         self.prefix_times = []
-        self.prefix_changes = []
         self.fft = [[] for _ in range(PARTITIONS)]
         self.eq = []
         self.eq_cut = None
@@ -753,7 +773,7 @@ class Model:
         self.assign_epochs()
         self.collect()
         for partition in self.partitions:
-            partition.gather(self.prefix_at, self.prefix_changes)
+            partition.gather()
         self.store()
 
     # EPOCHS
@@ -762,8 +782,8 @@ class Model:
         for partition in self.partitions:
             segments = [s for s in partition.segments if s is not None]
             cutting = [s for s in segments if s.cut is not None and s.words]
-            if len(cutting) > 1:
-                raise AssertionError(f"partition {partition.index}: more than one reset cuts its output")
+            if len(cutting) > 15:
+                raise AssertionError(f"partition {partition.index}: more than 15 resets cut its output")
             epoch = 0
             listing = []
             for segment in segments:
@@ -772,7 +792,7 @@ class Model:
                 for line, push, word in segment.words:
                     listing.append((line, epoch, word))
                 if segment.cut is not None and segment.words:
-                    epoch = 1
+                    epoch += 1
             self.fft[partition.index] = listing
 
     def core_epoch(self, time):
@@ -788,7 +808,6 @@ class Model:
                     closes.extend(segment.closes)
         closes.sort(key=lambda c: c.time)
         for start, length in self.core_resets:
-            self.prefix_points.append((start, RESET_VALUES[PREFIX] & 0x1FFF))
             for close in closes:
                 if start - RECORD_TIME < close.time < start + length + 100.0:
                     raise TimingError(f"close at {close.time:.0f} ns near core reset")
@@ -822,50 +841,77 @@ class Model:
                 lead_close = [m for m in members if m.partition == lead]
                 if lead_close:
                     symbol = Symbol(tag, epoch_index, first, end, members)
+                    symbol.lead_close = lead_close[0]
                     self.symbols.append(symbol)
-                    prefix = self.set_prefix(lead_close[0].time, first, end, (tag + 1) % TAGS)
+                    for member in members:
+                        member.symbol = symbol
                     tag = (tag + 1) % TAGS
                 else:
                     self.counters[MISSING].append(((first, end + 50.0), len(members)))
-                    prefix = self.untagged_prefix(first, end, tag, epoch_index)
-                for member in members:
-                    member.prefix = prefix
                 i = j
+
+        first_of_epoch = set()
+        for symbol in self.symbols:
+            if symbol.epoch not in first_of_epoch:
+                first_of_epoch.add(symbol.epoch)
+                symbol.prefix = self.reset_prefix()
+            else:
+                symbol.prefix = self.symbol_prefix(symbol)
+
+        # The prefix in force from each lead close is that of the next symbol.
+        for start, _ in self.core_resets:
+            self.prefix_points.append((start, self.reset_prefix()))
+        for k, symbol in enumerate(self.symbols):
+            later = self.symbols[k + 1] if k + 1 < len(self.symbols) else None
+            time = symbol.lead_close.time
+            if later is not None and later.epoch == symbol.epoch:
+                value = later.prefix
+            else:
+                value = self.prefix_of(time, (symbol.tag + 1) % TAGS)
+            self.prefix_points.append((time, value))
         self.prefix_points.sort()
         self.prefix_times = [t for t, _ in self.prefix_points]
-        previous = RESET_VALUES[PREFIX] & 0x1FFF
-        for time, value in self.prefix_points:
-            if value != previous:
-                self.prefix_changes.append((time, previous, value))
-            previous = value
 
-    def prefix_of(self, time, tag):
-        regs = self.registers.values(time)
+    def reset_prefix(self):
+        return self.prefix_from(RESET_VALUES, 0)
+
+    @staticmethod
+    def prefix_from(regs, tag):
         if (regs[LONGPOS] >> (tag % SLOT)) & 1:
             return (regs[PREFIX] >> 16) & 0x1FFF
         return regs[PREFIX] & 0x1FFF
 
-    def set_prefix(self, time, window_start, window_end, next_tag):
-        """Prefix of the symbol that starts at a lead close, on every partition of its window."""
-        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
-            raise TimingError("PREFIX or LONGPOS written near a lead close")
-        value = self.prefix_of(time, next_tag)
-        self.prefix_points.append((time, value))
-        return value
+    def prefix_of(self, time, tag):
+        return self.prefix_from(self.registers.values(time), tag)
 
-    def untagged_prefix(self, window_start, window_end, tag, epoch):
-        """Prefix after a close in a window without a lead close."""
-        # No symbol starts on the lead there, so that part has no prefix of its own.
-        # It is accepted only where the prefix in force and the one read for the
-        # position after the next tag agree.
-        if not self.registers.quiet((PREFIX, LONGPOS), window_start - 100.0, window_end + 100.0):
-            raise TimingError("PREFIX or LONGPOS written near a window without a lead close")
-        points = [(t, v) for t, v in self.prefix_points if self.core_epoch(t) == epoch]
-        value = points[-1][1] if points else RESET_VALUES[PREFIX] & 0x1FFF
-        if self.prefix_of(window_start, (tag + 1) % TAGS) != value:
-            raise TimingError(f"prefix after the window at {window_start:.0f} ns "
-                              f"without a lead close is not fixed")
-        return value
+    def lead_starts(self, partition):
+        """Times at which symbols start to leave the delay line of a partition."""
+        times = []
+        for segment in self.partitions[partition].segments:
+            if segment is None or not segment.leaving:
+                continue
+            times.append(segment.leaving[0][0])
+            times.extend(close.time for close in segment.closes)
+        return sorted(times)
+
+    def symbol_prefix(self, symbol):
+        """Prefix of a tagged symbol from the PREFIX and LONGPOS values it may see."""
+        # A write reaches the second symbol that starts on the lead after it, and
+        # may reach the first. The lead's part of this symbol starts at its start
+        # before the lead close, so writes between the start before that one and
+        # this start are free.
+        lead = symbol.lead_close.partition
+        starts = [t for t in self.lead_starts(lead) if t < symbol.lead_close.time - 1.0]
+        if not starts:
+            raise AssertionError(f"tag {symbol.tag}: the lead has no start before its close")
+        own = starts[-1]
+        before = starts[-2] if len(starts) > 1 else 0.0
+        values = {self.prefix_from(regs, symbol.tag)
+                  for regs in self.registers.states((PREFIX, LONGPOS), before, own)}
+        if len(values) > 1:
+            raise TimingError(f"prefix of tag {symbol.tag} ({sorted(values)}) depends on when "
+                              f"a write lands between lead starts at {before:.0f} and {own:.0f} ns")
+        return values.pop()
 
     def prefix_at(self, time):
         k = bisect.bisect_right(self.prefix_times, time) - 1
@@ -938,13 +984,20 @@ class Model:
                 if variant == 1 and self.random_ready:
                     rate = 8 * self.core_ns
                 t = max(symbol.avail[variant], done[variant])
+                first_offer = t
+                if self.offer_hold:
+                    # eq_ready rises a set number of cycles after the beats that
+                    # wait for the first word's offer have been accepted
+                    beats, cycles = self.offer_hold
+                    t += (beats + cycles + (1 if variant == 0 else 8)) * self.core_ns
                 offer = None
                 for group in range(16):
                     t = self.ready_low_until(t)
                     if group == 15:
                         offer = t
                     t += rate
-                times.append((offer, t))
+                times.append((offer, t, first_offer))
+            symbol.offer_time = (times[0][2], times[1][2])
             symbol.valid_time = (times[0][0], times[1][0])
             symbol.done_time = (times[0][1], times[1][1])
             done = symbol.done_time
@@ -984,6 +1037,17 @@ class Model:
                 return (early, symbol.done_time[1])
         raise AssertionError(f"a beat waits for eq word {count}, which never comes")
 
+    def eq_offer_time(self, count):
+        """Earliest and latest offer of the count-th eq word, the first of its symbol."""
+        for symbol in self.stored():
+            if symbol.eq_count - 15 == count:
+                return symbol.offer_time
+        raise AssertionError(f"a beat waits for the offer of eq word {count}, "
+                             f"which is not the first word of a symbol")
+
+    def offered_symbol(self, count):
+        return next(s for s in self.stored() if s.eq_count - 15 == count)
+
     def gate_symbol(self, count):
         for symbol in self.stored():
             if symbol.eq_count >= count > 0:
@@ -1001,12 +1065,21 @@ class Model:
         return False
 
     def run_llr(self, beats, pipeline=6):
-        """beats: (after, tlast, tag, data). Returns (may_drop, tlast, tag, data)."""
+        """beats: (after, tlast, tag, data[, offer]). Returns (may_drop, tlast, tag, data).
+
+        A beat with offer set waits for eq word after to be on offer rather than taken.
+        """
         resets = self.core_resets
+        offers = [len(beat) > 4 and bool(beat[4]) for beat in beats]
+        beats = [beat[:4] for beat in beats]
+        if self.offer_hold:
+            wanted = [s.eq_count - 15 for s in self.stored() for _ in range(self.offer_hold[0])]
+            if [b[0] for b, o in zip(beats, offers) if o] != wanted:
+                raise AssertionError("eq_ready holds for beats that do not wait for first words")
         times = []
         previous = (-1e9, -1e9)
-        for after, tlast, tag, data in beats:
-            gate = self.eq_transfer_time(after)
+        for index, (after, tlast, tag, data) in enumerate(beats):
+            gate = self.eq_offer_time(after) if offers[index] else self.eq_transfer_time(after)
             early = max(gate[0] + self.core_ns, previous[0] + self.core_ns)
             step = 8 * self.core_ns if self.random_at(previous[1]) else self.core_ns
             late = max(gate[1] + 3 * self.core_ns, previous[1] + step)
@@ -1031,12 +1104,25 @@ class Model:
 
         for index, (after, tlast, tag, data) in enumerate(beats):
             early, late = times[index]
-            gate = self.gate_symbol(after)
+            if offers[index]:
+                # the offer follows the store, and every event of an earlier symbol
+                offered = self.offered_symbol(after)
+                gate = self.previous_stored(offered)
+            else:
+                offered = None
+                gate = self.gate_symbol(after)
             for low, high, kind, symbol in events:
                 if kind == "reset" or symbol.tag != tag:
                     continue
                 if gate is not None and symbol.ordinal <= gate.ordinal:
                     # the beat waits for eq words offered after this event
+                    continue
+                if symbol is offered and kind == "store":
+                    continue
+                if symbol is offered and kind == "valid" and self.offer_hold:
+                    # eq_ready stays low until after the beat, so the last word comes later
+                    continue
+                if offered is not None and symbol.ordinal < offered.ordinal:
                     continue
                 if not (high < early - 10.0 or low > late + 10.0):
                     raise TimingError(f"beat {index} of tag {tag} meets a factor {kind}")
@@ -1068,8 +1154,7 @@ class Model:
                         entry["waiting"] = symbol
                 elif kind == "valid":
                     if entry["waiting"] is symbol:
-                        entry.update(factor=symbol.factor, valid=True, closed=False,
-                                     pending=False, waiting=None)
+                        entry.update(factor=symbol.factor, valid=True, pending=False, waiting=None)
                         if entry["held"]:
                             entry["held"] = False
                             end_factor(entry)

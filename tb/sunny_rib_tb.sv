@@ -60,7 +60,7 @@ module sunny_rib_tb;
   realtime    origin_ns;
   bit [35:0]  meta [16];
   bit [223:0] eq_expected [EQ_CAP];     // {sentinel, closelines, epoch, symbol, group, data}
-  bit [151:0] llr_in_beat [BEAT_CAP];   // {sentinel, after, tlast, tuser, tdata}
+  bit [151:0] llr_in_beat [BEAT_CAP];   // {sentinel, after, offer, tlast, tuser, tdata}
   bit [139:0] llr_out_beat [BEAT_CAP];  // {sentinel, may_drop, tlast, tuser, tdata}
   bit [83:0]  event_line [EVENT_CAP];   // {sentinel, kind, arg, data, time_ns}
   int         eq_count;
@@ -513,6 +513,8 @@ module sunny_rib_tb;
     eq_stress = 1'b0;
     tready_stress = 1'b0;
     drain = 0;
+    offer_hold_cycles = 0;
+    offer_wait = 0;
     cfg_next = 0;
     cfg_state = CFG_IDLE;
   endtask
@@ -558,6 +560,8 @@ module sunny_rib_tb;
 
   int unsigned eq_hold;
   int unsigned tready_random;
+  int unsigned offer_hold_cycles;   // eq_ready low after the beats that wait for a first word
+  int unsigned offer_wait;
 
   task automatic hold_eq_ready(input int unsigned span_ns);
     windows_open++;
@@ -624,6 +628,8 @@ module sunny_rib_tb;
             phase_fs[kind[1:0]] = longint'(data);
           else if (kind == 8'h40)
             core_fs = longint'(data);
+          else if (kind == 8'h22)
+            offer_hold_cycles = data;
         end else if (kind >= 8'h34 && kind <= 8'h37) begin
           fail($sformatf("events line %0d sets a clock phase after time 0", i));
           finish_run("case files unusable");
@@ -683,6 +689,11 @@ module sunny_rib_tb;
               automatic int unsigned span = data;
               randomise_tready(span);
             join_none
+          8'h22:
+            if (at_ns != 0) begin
+              fail($sformatf("events line %0d sets the offer hold after time 0", i));
+              finish_run("");
+            end
           8'h30, 8'h31, 8'h32, 8'h33:
             if (at_ns != 0)
               set_rx_period(int'(kind[1:0]), longint'(data));
@@ -850,6 +861,8 @@ module sunny_rib_tb;
 
   always @(posedge core_clk) begin
     bit [151:0] beat;
+    int         eq_seen;
+    bit         offer_held;
     cycle <= cycle + 1;
     core_low <= core_rst_n ? 0 : core_low + 1;
     if (core_rst_n && core_low != 0)
@@ -884,9 +897,19 @@ module sunny_rib_tb;
       clear_since.push_back((clear_since.size() == 0) ? cycle : clear_since[0]);
       accept_cycle.push_back(cycle);
       llr_in_next++;
+      if (offer_hold_cycles != 0 && llr_in_beat[llr_in_next - 1][134]
+          && (llr_in_next >= llr_in_count || !llr_in_beat[llr_in_next][134]
+              || llr_in_beat[llr_in_next][147:136] != llr_in_beat[llr_in_next - 1][147:136]))
+        offer_wait = offer_hold_cycles;
     end
     beat = llr_in_beat[llr_in_next];
-    if (!core_rst_n || llr_in_next >= llr_in_count || eq_taken < int'(beat[147:136])) begin
+
+    // An offer beat waits for eq word `after` to be offered rather than taken. A word taken
+    // at this edge is already in eq_taken.
+    eq_seen = eq_taken + int'(eq_valid && !eq_ready && core_checked);
+    if (!beat[134])
+      eq_seen = eq_taken;
+    if (!core_rst_n || llr_in_next >= llr_in_count || eq_seen < int'(beat[147:136])) begin
       llr_in_tvalid <= 1'b0;
     end else begin
       llr_in_tvalid <= 1'b1;
@@ -904,11 +927,17 @@ module sunny_rib_tb;
       llr_starved = 1'b1;
 
     // sink backpressure
+    // With an offer hold, eq_ready stays low while the next beat waits for the offer of the
+    // next eq word, and for offer_hold_cycles after the last such beat was accepted.
+    offer_held = offer_hold_cycles != 0 && (offer_wait != 0
+                 || (llr_in_next < llr_in_count && beat[134] && int'(beat[147:136]) == eq_taken + 1));
+    if (offer_wait != 0)
+      offer_wait--;
     if (eq_gap != 0)
       eq_gap--;
     else if (random_ready && eq_stress && $urandom_range(31) == 0)
       eq_gap = 1 + $urandom_range(15);
-    eq_ready <= eq_hold == 0 && eq_gap == 0;
+    eq_ready <= eq_hold == 0 && eq_gap == 0 && !offer_held;
     if (tready_gap != 0)
       tready_gap--;
     else if (random_ready && tready_stress && $urandom_range(31) == 0)

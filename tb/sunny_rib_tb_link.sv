@@ -19,10 +19,9 @@ module sunny_rib_tb_link (
 
   // CASE DATA
   bit [131:0]  line [LINE_CAP];      // {sentinel, 1'b0, valid, marker, data}
-  bit [99:0]   expected [WORD_CAP];  // {sentinel, rxline, 3'b0, epoch, word}
+  bit [99:0]   expected [WORD_CAP];  // {sentinel, rxline, epoch, word}
   int          line_count;
   int          word_count;
-  int          epoch_start;          // first epoch-1 word
   int          partition;
   realtime     start_ns;
   bit          running;
@@ -78,7 +77,6 @@ module sunny_rib_tb_link (
     end
 
     // FFT words
-    epoch_start = words;
     if (words > 0) begin
       expected[words - 1][99] = 1'b1;
       if (words < WORD_CAP)
@@ -89,11 +87,8 @@ module sunny_rib_tb_link (
         ok = 1'b0;
       end
     end
-    for (int i = 0; i < words; i++) begin
+    for (int i = 0; i < words; i++)
       arrival[i] = -1;
-      if (expected[i][72] && epoch_start == words)
-        epoch_start = i;
-    end
 
     delay_min = 1.0e9;
     delay_max = 0.0;
@@ -134,13 +129,19 @@ module sunny_rib_tb_link (
   task automatic take(input bit [71:0] word);
     bit [99:0] want;
     int        source;
+    int        later;
     real       delay;
     want = expected[next_word];
 
-    // a reset may cut the epoch-0 words anywhere
-    if (want[71:0] != word && !want[72] && reset_seen && epoch_start < word_count) begin
-      next_word = epoch_start;
-      want = expected[next_word];
+    // a reset may cut the words of an epoch anywhere, so a mismatch moves on to the next epoch
+    if (want[71:0] != word && reset_seen) begin
+      later = next_word;
+      while (later < word_count && expected[later][75:72] == want[75:72])
+        later++;
+      if (later < word_count) begin
+        next_word = later;
+        want = expected[next_word];
+      end
     end
 
     if (want[71:0] != word) begin

@@ -198,6 +198,15 @@ class ReusedTag(unittest.TestCase):
         self.assertEqual([o[3] for o in model.run_llr(beats)], [50, 50, 50, 100, 25])
 
 
+class OlderFactorEnd(unittest.TestCase):
+    def test_tlast_before_the_factor_ends_it_at_the_next_store(self):
+        # tag 0's first symbol gets its tlast while only its first word is on offer
+        model = ReusedTag.reuse_model(None)
+        model.symbols[0].offer_time = (310.0, 320.0)
+        beats = [(1, True, 0, 100, True), (32, False, 0, 100), (48, False, 0, 100)]
+        self.assertEqual([o[3] for o in model.run_llr(beats)], [100, 100, 25])
+
+
 class LaggingPartition(unittest.TestCase):
     MARKERS = {0, 335, 670, 1028, 1370}
 
@@ -219,18 +228,64 @@ class LaggingPartition(unittest.TestCase):
         self.assertEqual(counts, [[47, 47], [47, 47], [6, 6], [54, 54]])
 
     def test_prefix_after_a_window_without_lead_close(self):
-        stray = self.MARKERS | {500}
-        model = self.run_lagging(stray, 0)
+        model = self.run_lagging(self.MARKERS | {500}, 1 << 2)
         self.assertEqual(model.counters[rm.MISSING][0][1], 1)
-        with self.assertRaisesRegex(rm.TimingError, "without a lead close"):
-            self.run_lagging(stray, 1 << 2)
+        counts = [[m.records[0][0] for m in s.members] for s in model.stored()]
+        self.assertEqual(counts, [[47, 47], [47, 0], [6, 6], [54, 54]])
+
+    def test_restart_takes_the_prefix_of_its_tag(self):
+        model = self.run_lagging(self.MARKERS, 1 << 2, reset_at=500)
+        counts = [[m.records[0][0] for m in s.members] for s in model.stored()]
+        self.assertEqual(counts, [[47], [47], [6, 6], [54, 54]])
 
 
-    def test_restart_near_a_prefix_change(self):
-        model = self.run_lagging(self.MARKERS, 0, reset_at=500)
-        self.assertEqual([len(s.members) for s in model.stored()], [1, 1, 2, 2])
-        with self.assertRaisesRegex(rm.TimingError, "after a restart"):
-            self.run_lagging(self.MARKERS, 1 << 2, reset_at=500)
+class SymbolPrefix(unittest.TestCase):
+    """A symbol takes the prefix of the tag whose window its records join."""
+
+    MARKERS = {0, 335, 670, 1005, 1340, 1675, 2010}
+
+    def run_lead_reset(self, longpos):
+        lead = rm.Link(link_lines(2300, self.MARKERS))
+        behind = rm.Link(link_lines(2300, self.MARKERS, lead=56))
+        idle = rm.Link([(0, 0, 0)])
+        # the lead's link resets 100 instants into symbol 2, while symbol 1 leaves
+        reset = lead.time(48 + 4 * 770) + 0.5
+        writes = [(20, rm.PREFIX, 0x01400120), (400, rm.LONGPOS, longpos)]
+        model = rm.Model([lead, behind, idle, idle], rx_resets=[[(reset, 100.0)], [], [], []],
+                         writes=writes)
+        model.run()
+        return model
+
+    def test_windows_without_lead_close_give_the_later_tag(self):
+        model = self.run_lead_reset(1 << 1)
+        self.assertEqual(sum(n for _, n in model.counters[rm.MISSING]), 2)
+        summary = [(s.tag, s.prefix, [m.records[0][0] for m in s.members]) for s in model.stored()]
+        self.assertEqual(summary, [(0, 288, [47, 47]), (1, 320, [15, 15]),
+                                   (2, 288, [47, 47]), (3, 288, [47, 47])])
+
+    def test_prefix_zero_counts_instant_zero(self):
+        lines = link_lines(1300, {0, 400, 800})
+        idle = rm.Link([(0, 0, 0)])
+        writes = [(20, rm.PREFIX, 0x01200000), (400, rm.LONGPOS, 1)]
+        model = rm.Model([rm.Link(lines), idle, idle, idle], writes=writes)
+        model.run()
+        self.assertEqual([s.members[0].records[0][0] for s in model.stored()], [400 - 288, 400])
+
+    def run_prefix_write(self, at):
+        lines = link_lines(1700, {0, 400, 800, 1200})
+        link = rm.Link(lines)
+        idle = rm.Link([(0, 0, 0)])
+        model = rm.Model([link, idle, idle, idle],
+                         writes=[(link.time(48 + 4 * at), rm.PREFIX, 0x01600100)])
+        model.run()
+        return [s.members[0].records[0][0] for s in model.stored()]
+
+    def test_write_reaches_the_second_symbol_on_the_lead(self):
+        # symbols start on the lead as their markers leave, 256 instants after they came
+        self.assertEqual(self.run_prefix_write(100), [112, 144, 144])
+        self.assertEqual(self.run_prefix_write(1100), [112, 112, 112])
+        with self.assertRaisesRegex(rm.TimingError, "depends on when"):
+            self.run_prefix_write(500)
 
 
 class LinkResetNearMarker(unittest.TestCase):
