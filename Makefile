@@ -4,6 +4,7 @@ SHELL := /bin/bash
 OPENROAD := timeout 4h openroad -exit -no_init -threads 4
 YOSYS := timeout 2h yosys
 VERILATOR := timeout 30m verilator
+VERILATOR_JOBS ?= 4
 
 FUNC_SDC_rib_blanker ?= constraints/rib_blanker.func.sdc
 FUNC_SDC_sunny_rib ?= constraints/sunny_rib.func.sdc
@@ -24,7 +25,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
 
-.PHONY: src lint bench bench-1.1 check-floorplan clean-flow
+.PHONY: src lint bench bench-1.1 bench-prior check-floorplan clean-flow
 
 # The copy is made in a folder of its own and replaces build/src only when its content
 # differs, under a lock, so that targets started side by side never see a half-made copy.
@@ -126,13 +127,13 @@ lint: src
 BENCH_DIR := build/bench
 BENCH_RUNS := \
   "+case=workload" \
-  "+case=saturation" \
-  "+case=pulses" \
+  "+case=saturation,first_instants" \
+  "+case=pulses,prefix_zero" \
   "+case=floor,settle_raise" \
   "+case=links,prefix_lag" \
-  "+case=reset_core,restart_core" \
-  "+case=reset_rx,restart_rx" \
-  "+case=reset_cfg,thresholds" \
+  "+case=reset_core,restart_core,early_tlast" \
+  "+case=reset_rx,restart_rx,lead_reset" \
+  "+case=reset_cfg,thresholds,no_lead_close" \
   "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7" \
   "+case=backpressure,tag_reuse" \
   "+case=cfg,rewrites" \
@@ -141,7 +142,7 @@ BENCH_RUNS := \
 # The runs of the release 1.2 cases, each of which fails on release 1.1's RTL.
 bench: src
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -I$(SRC)/rtl -Itb --top-module sunny_rib_tb \
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) --timing -Wno-fatal -I$(SRC)/rtl -Itb --top-module sunny_rib_tb \
 	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
 	  --Mdir $(BENCH_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(RTL) $(MODELS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
@@ -180,7 +181,7 @@ bench-1.1:
 	@rm -rf $(BENCH_1_1_DIR)/rtl
 	@mkdir -p $(BENCH_1_1_DIR)
 	git archive $(BENCH_1_1_COMMIT) rtl | tar -x -C $(BENCH_1_1_DIR)
-	$(VERILATOR) --binary -j 4 --timing -Wno-fatal -I$(BENCH_1_1_DIR)/rtl -Itb --top-module sunny_rib_tb \
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) --timing -Wno-fatal -I$(BENCH_1_1_DIR)/rtl -Itb --top-module sunny_rib_tb \
 	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
 	  --Mdir $(BENCH_1_1_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(BENCH_1_1_DIR)/rtl/*.sv $(MODELS) \
 	  > $(BENCH_1_1_DIR)/build.log 2>&1 || { tail -20 $(BENCH_1_1_DIR)/build.log; exit 1; }
@@ -199,6 +200,47 @@ bench-1.1:
 	  fi; \
 	done; \
 	echo "bench-1.1: $$caught of $$((caught + missed + broken)) runs fail on release 1.1"; \
+	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
+# PRIOR 1.2 BENCH
+# The prefix and older-factor cases, each in a run of its own, against the release 1.2 RTL
+# before their mends (rtl/ and patches/ of BENCH_PRIOR_COMMIT). Every run must fail, as in
+# bench-1.1, and a run whose case files cannot be read fails the target.
+BENCH_PRIOR_DIR := build/bench_prior
+BENCH_PRIOR_COMMIT := 7e3acb3
+BENCH_PRIOR_RUNS := \
+  "+case=first_instants" \
+  "+case=prefix_zero" \
+  "+case=no_lead_close" \
+  "+case=lead_reset" \
+  "+case=early_tlast"
+
+bench-prior:
+	@rm -rf $(BENCH_PRIOR_DIR)/rtl $(BENCH_PRIOR_DIR)/patches
+	@mkdir -p $(BENCH_PRIOR_DIR)
+	git archive $(BENCH_PRIOR_COMMIT) rtl patches | tar -x -C $(BENCH_PRIOR_DIR)
+	@for patch in $(BENCH_PRIOR_DIR)/patches/*.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BENCH_PRIOR_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) --timing -Wno-fatal -I$(BENCH_PRIOR_DIR)/rtl -Itb --top-module sunny_rib_tb \
+	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
+	  --Mdir $(BENCH_PRIOR_DIR)/obj tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(BENCH_PRIOR_DIR)/rtl/*.sv $(MODELS) \
+	  > $(BENCH_PRIOR_DIR)/build.log 2>&1 || { tail -20 $(BENCH_PRIOR_DIR)/build.log; exit 1; }
+	@caught=0; missed=0; broken=0; \
+	for run in $(BENCH_PRIOR_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+case=//; s/ .*//; s/,/+/g'); \
+	  timeout 10m $(BENCH_PRIOR_DIR)/obj/Vsunny_rib_tb $$run +period_ns=0.941 > $(BENCH_PRIOR_DIR)/$$name.log 2>&1; status=$$?; \
+	  if grep -q "case files unusable" $(BENCH_PRIOR_DIR)/$$name.log; then \
+	    printf '%-28s NOT RUN: %s\n' "$$name" "$$(grep -m 1 '^MISMATCH' $(BENCH_PRIOR_DIR)/$$name.log)"; broken=$$((broken + 1)); \
+	  elif [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_PRIOR_DIR)/$$name.log \
+	     && ! grep -q "^BENCH FAIL" $(BENCH_PRIOR_DIR)/$$name.log; then \
+	    printf '%-28s PASSES on $(BENCH_PRIOR_COMMIT)\n' "$$name"; missed=$$((missed + 1)); \
+	  else \
+	    first=$$(grep -m 1 -E "^(MISMATCH|BENCH FAIL)" $(BENCH_PRIOR_DIR)/$$name.log); \
+	    printf '%-28s fails: %s\n' "$$name" "$${first:-exit $$status, no BENCH PASS}"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "bench-prior: $$caught of $$((caught + missed + broken)) runs fail on $(BENCH_PRIOR_COMMIT)"; \
 	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 clean-flow:

@@ -102,13 +102,13 @@
     ],
     "plusargs": [
       "+case=workload",
-      "+case=saturation",
-      "+case=pulses",
+      "+case=saturation,first_instants",
+      "+case=pulses,prefix_zero",
       "+case=floor,settle_raise",
       "+case=links,prefix_lag",
-      "+case=reset_core,restart_core",
-      "+case=reset_rx,restart_rx",
-      "+case=reset_cfg,thresholds",
+      "+case=reset_core,restart_core,early_tlast",
+      "+case=reset_rx,restart_rx,lead_reset",
+      "+case=reset_cfg,thresholds,no_lead_close",
       "+case=reset_all,restart_both +verilator+rand+reset+2 +verilator+seed+7",
       "+case=backpressure,tag_reuse",
       "+case=cfg,rewrites",
