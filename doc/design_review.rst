@@ -66,7 +66,7 @@ Function
      - One prefix register gives a 64-sample error in N on every long-prefix symbol, or on every normal one.
      - serious
      - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects each symbol's prefix over ``ctl_prefix`` before the symbol starts, and each partition holds it for that symbol (specification, Partition edge).
-     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions)
+     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions), ``first_instants`` (a prefix of 2 on a partition that closes first), ``prefix_zero`` (a prefix of 0 after one of 288), ``no_lead_close`` and ``lead_reset`` (windows without a lead close)
      - passes
    * - S6
      - The first marker after reset makes a close with no symbol before it. The collector stores it as tag 0, and the first real symbol gets tag 1.
@@ -122,7 +122,7 @@ Limits, errors and mode changes
      - Marking the table entry invalid when symbol 28 is dropped also drops symbol 0's factor, whose words are still intact in the store.
      - serious
      - A drop or a store of a newer symbol keeps the older factor and records a pending end. The entry becomes invalid at the first accepted ``tlast`` beat of that tag.
-     - ``backpressure``, ``tag_reuse`` (beats of a reused tag between the newer symbol's store and its offer)
+     - ``backpressure``, ``tag_reuse`` (beats of a reused tag between the newer symbol's store and its offer), ``early_tlast`` (an older symbol's tlast accepted before its factor is valid)
      - passes
    * - S2
      - After a gap on ``rx_valid``, the next word is taken as word 0 of a new frame, so antennas rotate until the next marker, and the delay line stalls.
