@@ -97,6 +97,33 @@ The top's tree stage, run again on the new views at commit bdc08b8, now meets it
 
 The other three copies read within 1 ps of these. The stage ended at SS setup 10.7 ps and hold 13.2 ps in func mode, 4.7 ps at FF, and shift hold 2.1 ps at FF, with placement parasitics (``build/sunny_rib/reports/cts_timing.txt``). The top's routing, ECO, threshold and fill stages were not run.
 
+Prefix and older-factor mends
+-----------------------------
+
+Three defects were found in the repairs above, and commit eebe0a8 mends them in patches/. The cases come from the documents' rules (commit f3238f0 and the two after it), and ``make bench-prior`` runs each alone on the RTL of commit 7e3acb3, where each fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - mend
+     - case
+     - first failing check on 7e3acb3 (``make bench-prior``)
+   * - first instants of a symbol judged by the older prefix
+     - the top loads ``ctl_prefix`` before any partition starts the symbol (specification, Partition edge), and a partition compares its first 16 instants with the pin, not with the register that still holds the older prefix at pair 0
+     - ``first_instants``, ``prefix_zero``
+     - ``eq word 24``: partition 2's antenna 0 at N 328 for 329; ``eq word 16``: ``05533be0...`` for ``05523bd0...``
+   * - a window without a lead close moves ``ctl_prefix`` to the wrong slot position
+     - ``ctl_prefix`` moves only outside windows and at least 256 cycles after every symbol start, to the lead's next tag while the lead sends no FFT words
+     - ``no_lead_close``, ``lead_reset``
+     - ``eq word 16``: every field ``ffff``; ``eq word 32``: values where ``ffff`` is right
+   * - a reused tag's older factor serves the newer symbol after an early ``tlast``
+     - the LLR table counts a ``tlast`` from the symbol's store notice on, and no longer clears it at the factor write
+     - ``early_tlast``
+     - ``llr_out beat 168``: lanes 41, 127, -128, 127 give 38, 117, -118, 117
+
+The cases join five released runs, so sign-off still has twelve. ``make bench`` passes 12 of 12 in 42 s, ``make bench-1.1`` is unchanged, and the model's test passes 39 of 39. The model takes each symbol's prefix from the tag whose window its records join, and refuses a ``PREFIX`` or ``LONGPOS`` write whose effect on the first lead symbol after it is free. That moved the ``PREFIX`` write of ``cfg`` ahead of its first symbol, and ``cfg/events.hex`` is the only released case file that changes. The generator's margin between a close and a window end fell from 40 to 10 ns, which ``no_lead_close`` needs (tests/cases/README.rst, Timing assumptions).
+
 Not done
 --------
 
