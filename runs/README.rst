@@ -303,3 +303,14 @@ Each run that decided something has a record in this folder. The table gives the
      -
      -
      - release_1_2_progress.rst
+   * - release 1.2, third partition layout (mended ``rib_output``), working checkout
+     - bffce78
+     - rib_blanker
+     - SIGNOFF PASS (28 checks)
+     - 8.7
+     - 0
+     - 3.0 (FF)
+     - 0
+     - 0
+     - 7,257
+     - release_1_2_progress.rst

@@ -124,6 +124,21 @@ Three defects were found in the repairs above, and commit eebe0a8 mends them in 
 
 The cases join five released runs, so sign-off still has twelve. ``make bench`` passes 12 of 12 in 42 s, ``make bench-1.1`` is unchanged, and the model's test passes 39 of 39. The model takes each symbol's prefix from the tag whose window its records join, and refuses a ``PREFIX`` or ``LONGPOS`` write whose effect on the first lead symbol after it is free. That moved the ``PREFIX`` write of ``cfg`` ahead of its first symbol, and ``cfg/events.hex`` is the only released case file that changes. The generator's margin between a close and a window end fell from 40 to 10 ns, which ``no_lead_close`` needs (tests/cases/README.rst, Timing assumptions).
 
+Third partition layout
+----------------------
+
+The partition was laid out again from synthesis with the mended ``rib_output`` (synthesis at commit eebe0a8, whose partition files are those of bffce78). The flow and its settings are those of the second layout.
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   global route                1.8           12.9            5.0
+   detailed route             12.1            9.6            0.9
+   post-route ECO             12.3            9.4            3.0   (shift FF 3.0)
+   threshold swap             12.3            9.4            3.0   (no swap)
+
+``signoff run signoff/rib_blanker.toml -j 4 --record`` on the third layout gave SIGNOFF PASS with 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote the figures to runs/signoff.csv): setup 8.7 ps at SS on sign-off's own extraction, hold 3.0 ps at FF, cell area 7,257.3 um2, wire length 279,410 um, 63.7 mW, and ``gatesim`` passed all 24 items on the final netlist, the five new cases included. Mutants: 27 of 30 and 19 of 20 with the survivors of the RTL draw (runs/bench_mutants.rst). runs/before_after_1_2.rst compares the recorded figures with release 1.1's.
+
 Not done
 --------
 
