@@ -32,9 +32,17 @@ sunny_rib-cts: rib_blanker-views
 # SETUP BY THRESHOLD FLAVOUR
 # The last setup misses of the post-route ECO stage's database (flow/eco.mk) are mended by
 # swapping cells to a faster flavour of the same layout, so nothing moves or is routed again.
+# At the top a second session mends shift-mode hold by a slower flavour (flow/vt_hold.tcl)
+# ahead of the shift judgement, and a third judges func mode again.
+VT_HOLD_rib_blanker :=
+VT_HOLD_sunny_rib := flow/vt_hold.tcl
+
 %-vt: %-eco
-	$(call stage,$*,6_vt,$(BACK_COMMON) flow/vt_swap.tcl build/$*/6_eco.odb build/$*/6_eco.spef $(BLOCK_INPUTS_$*),build/$*/6_vt.odb,\
-	  for pass in func shift; do $(BACK_ENV) VT_PASS=$$pass $(BACK_OPENROAD) flow/vt_swap.tcl || exit 1; done)
+	$(call stage,$*,6_vt,$(BACK_COMMON) flow/vt_swap.tcl $(VT_HOLD_$*) build/$*/6_eco.odb build/$*/6_eco.spef $(BLOCK_INPUTS_$*),build/$*/6_vt.odb,\
+	  $(BACK_ENV) VT_PASS=func $(BACK_OPENROAD) flow/vt_swap.tcl && \
+	  { [ -z "$(VT_HOLD_$*)" ] || $(BACK_ENV) VT_PASS=hold $(BACK_OPENROAD) $(VT_HOLD_$*); } && \
+	  $(BACK_ENV) VT_PASS=shift $(BACK_OPENROAD) flow/vt_swap.tcl && \
+	  { [ -z "$(VT_HOLD_$*)" ] || $(BACK_ENV) VT_PASS=check $(BACK_OPENROAD) $(VT_HOLD_$*); })
 
 # FILL, VIEWS AND GDS
 %-final: %-vt
