@@ -139,6 +139,30 @@ The partition was laid out again from synthesis with the mended ``rib_output`` (
 
 ``signoff run signoff/rib_blanker.toml -j 4 --record`` on the third layout gave SIGNOFF PASS with 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote the figures to runs/signoff.csv): setup 8.7 ps at SS on sign-off's own extraction, hold 3.0 ps at FF, cell area 7,257.3 um2, wire length 279,410 um, 63.7 mW, and ``gatesim`` passed all 24 items on the final netlist, the five new cases included. Mutants: 27 of 30 and 19 of 20 with the survivors of the RTL draw (runs/bench_mutants.rst). runs/before_after_1_2.rst compares the recorded figures with release 1.1's.
 
+Top layout
+----------
+
+The top was laid out once after the mends, from synthesis at commit eebe0a8 (the top's RTL and flow of bffce78), with its tree stage on the third partition's views. The tree stage met its own checks:
+
+::
+
+   core_clk at SS: partition flops 538.6 ps, top registers 370.4 ps, level 500.0 ps
+   u_blanker0 at SS: core_clk pin -5.4 ps after rx_clk pin, rx flops at 415.9 ps
+   u_blanker0 at FF: core_clk pin 16.3 ps after rx_clk pin, rx flops at 245.1 ps
+
+The other copies' pins read -5.9 to -6.5 ps at SS and 15.3 to 15.8 ps at FF, within the 20 ps shift window.
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   tree (placement RC)         8.6           12.9            6.5   (shift FF 4.3)
+   global route                0.3           14.0            1.8
+   detailed route             22.0           12.9           -0.5
+   post-route ECO             -2.6           12.7            3.2   (shift FF -0.1)
+   threshold stage            22.3           12.7            3.2   (shift FF 3.2)
+
+The ECO stage repaired func hold but left setup at -2.6 ps and shift hold at -0.1 ps at FF. The threshold stage's setup pass swapped four hold buffers to SLVT. Its shift pass then stopped on the hold miss, from ``u_reg_block.core_rdata[26]_reg`` through a hold buffer and a NOR2, both RVT already, into ``cfg_rdata[26]_reg`` on cfg_clk. ``flow/vt_hold.tcl`` (commit 020f50e) now mends such a miss at the top by a slower flavour of a cell on the path, the launching register when every logic cell is RVT, and a func session then judges setup and hold again. One swap (``core_rdata[26]_reg``, SDFHx1 L to R) gave 3.2 ps.
+
 Not done
 --------
 
