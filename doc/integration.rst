@@ -180,7 +180,7 @@ The constraints are plain SDC and source nothing, so any SDC timer reads them. T
 Clocks
 ------
 
-core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 310 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan, which brings the flat means to the 500 and 420 ps that the senders expect. At SS on the final database, timed on the views, the late arrival is 138 to 149 ps at the core_clk pins and 162 ps at the rx_clk pins (``scripts/top_pin_timing.tcl``).
+core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 285 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan, which brings the flat means to the 500 and 420 ps that the senders expect. At SS on the final database, timed on the views, the late arrival is 138 to 149 ps at the core_clk pins and 162 ps at the rx_clk pins (``scripts/top_pin_timing.tcl``).
 
 Partition
 ~~~~~~~~~
@@ -199,42 +199,42 @@ Least and most are the rise latencies of ``report_clock_latency`` over every sin
      - source
    * - ``core_clk``
      - SS
-     - 336.8
-     - 389.8
-     - 455.9
-     - routed partition after the 1.1 ECO, ``scripts/final_clocks.tcl`` on ``build/eco/rib_blanker/final.odb``
+     - 343.4
+     - 413.1
+     - 471.0
+     - routed 1.2 partition, ``scripts/final_clocks.tcl`` on ``build/rib_blanker/final.odb``
    * - ``core_clk``
      - TT
-     - 253.0
+     - 261.9
      - not measured
-     - 322.0
-     - ``build/eco/views/rib_blanker/rib_blanker_TT.lib``
+     - 333.1
+     - ``build/views/rib_blanker/rib_blanker_TT.lib``
    * - ``core_clk``
      - FF
-     - 196.4
-     - 230.9
-     - 284.2
+     - not reported
+     - 247.4
+     - not reported
      - ``final_clocks.tcl``
    * - ``rx_clk``
      - SS
-     - 270.3
-     - 291.8
-     - 322.0
+     - 248.5
+     - 270.2
+     - 293.9
      - ``final_clocks.tcl``
    * - ``rx_clk``
      - TT
-     - 205.9
+     - 186.9
      - not measured
-     - 223.4
+     - 201.6
      - ``rib_blanker_TT.lib``
    * - ``rx_clk``
      - FF
-     - 158.2
-     - 171.3
-     - 191.2
+     - not reported
+     - 156.5
+     - not reported
      - ``final_clocks.tcl``
 
-At the tree stage of the 1.0 build, which the ECO did not repeat (``build/rib_blanker/reports/cts_clocks.txt``, placement parasitics), the means were 420.6 ps and 309.8 ps at SS against the targets of 400 and 310 ps, and 246.0 and 180.5 ps at FF. The routed core_clk tree came out 31 ps below its estimate and the rx_clk tree 18 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[5]``), which is clocked ahead of its input registers on purpose.
+At the partition's tree stage (``build/rib_blanker/reports/cts_clocks.txt``, placement parasitics) the means were 439.4 ps and 285.1 ps at SS against the targets of 400 and 285 ps, and 257.6 and 163.0 ps at FF. The routed core_clk tree came out 26 ps below its estimate and the rx_clk tree 15 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[1]``), which is clocked ahead of its input registers on purpose.
 
 Top
 ~~~
