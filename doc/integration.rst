@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. The figures below come from release 1.1 (runs/release_1_1.rst) unless a row names another run. Release 1.1 changed only the partition's detector, with an ECO on the partition's 1.0 database (its fourth pass), so its top's layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst). Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its working-checkout figures are in runs/release_1_2_progress.rst, and they replace those below with its release run.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow, and is signed off in the working checkout (runs/release_1_2_progress.rst). Its figures are given under Clocks and in the comparison of views with flat timing. The other sections still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -165,6 +165,8 @@ The comparison of ``make handoff`` on the release 1.1 databases with the 1.1 vie
      - 0.8
      - -2.4
 
+On the release 1.2 databases (``make handoff`` in the working checkout, ``check/views_against_flat.txt``) the 1.2 views fail the comparison on three rows, the control bus hold at every corner. One pin reads 3.2 ps (SS), 7.0 ps (TT) and 7.1 ps (FF) better on the views than flat (``u_blanker0/ctl_threshold[2]`` and ``[3]``), while the group's worst hold is 42.2 ps on the views and 44.5 ps flat at FF. Every other row is within 1.3 ps on the optimistic side. Until the views' input hold margin is set again, the top's control bus hold must be taken from flat timing, where it passes.
+
 On the 1.0 databases the 1.0 views failed the comparison at all 39 rows of group, check and corner. The 1.1 views pass at every row. The largest pessimism, 363 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.35 ps at FF, against 7.73 ps flat (sign-off on the 1.0 views and databases read 20.5 ps).
 
 Timing the top
@@ -239,7 +241,7 @@ At the partition's tree stage (``build/rib_blanker/reports/cts_clocks.txt``, pla
 Top
 ~~~
 
-The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and parasitics (``make check-clocks`` in the release 1.1 run); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
+The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and parasitics (``make check-clocks`` on the release 1.2 databases); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
 
 .. list-table::
    :header-rows: 1
@@ -252,48 +254,48 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
      - source
    * - ``core_clk``
      - SS
-     - 493.0
-     - top 540.4, partitions 523.5 to 532.4
-     - 567.6
+     - 496.0
+     - top 548.0, partitions 542.5 to 551.0
+     - 577.8
      - ``check-clocks``
    * - ``core_clk``
      - TT
      - not measured flat
-     - top 416.8 (port registers)
+     - top @@TT_CORE@@ (port registers)
      - not measured flat
      - sign-off ``clocks``
    * - ``core_clk``
      - FF
-     - 308.3
-     - top 348.7, partitions 329.9 to 337.7
-     - 371.9
+     - 315.7
+     - top 353.1, partitions 343.2 to 351.2
+     - 378.6
      - ``check-clocks``
    * - ``rx_clk0-3``
      - SS
-     - 430.1 to 431.0
-     - 439.3 to 440.3
-     - 450.5 to 451.4
+     - 402.4 to 403.3
+     - 417.7 to 418.7
+     - 424.1 to 425.0
      - ``check-clocks``
    * - ``rx_clk0-3``
      - FF
-     - 253.2 to 253.7
-     - 260.9 to 261.3
-     - 269.6 to 270.1
+     - 238.3 to 238.8
+     - 246.1 to 246.6
+     - 251.2 to 251.7
      - ``check-clocks``
    * - ``cfg_clk``
      - SS
-     - 546.8
-     - 556.4
      - 568.0
+     - 578.3
+     - 587.8
      - ``check-clocks``
    * - ``cfg_clk``
      - FF
-     - 347.1
-     - 354.1
-     - 364.7
+     - 360.8
+     - 367.9
+     - 377.3
      - ``check-clocks``
 
-Flat core_clk skew is 74.6 ps at SS and 63.6 ps at FF (at most 100 ps), and rx_clk skew 20.4 ps at SS (at most 80 ps). The port registers lie within 25.4 ps of their level's mean at SS and 18.7 ps at FF (plan 35 ps); sign-off's port skew at the top is 25.4 ps at SS against 47.05 ps. The top's registers stand 8 to 17 ps after the partitions' flops at SS and 11 to 19 ps at FF, since the partitions' trees shrink more from SS to FF than the top's (runs/known_risks.rst).
+Flat core_clk skew is 81.8 ps at SS and 62.9 ps at FF (at most 100 ps), and rx_clk skew 21.7 ps at SS (at most 80 ps). The port registers lie within 16.5 ps of their level's mean at SS and 16.9 ps at FF (plan 35 ps). The top's registers now stand among the partitions' flops, 3 ps before the latest copy's mean at SS and 2 ps after it at FF.
 
 Shift mode
 ----------

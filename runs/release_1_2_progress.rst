@@ -163,8 +163,20 @@ The other copies' pins read -5.9 to -6.5 ps at SS and 15.3 to 15.8 ps at FF, wit
 
 The ECO stage repaired func hold but left setup at -2.6 ps and shift hold at -0.1 ps at FF. The threshold stage's setup pass swapped four hold buffers to SLVT. Its shift pass then stopped on the hold miss, from ``u_reg_block.core_rdata[26]_reg`` through a hold buffer and a NOR2, both RVT already, into ``cfg_rdata[26]_reg`` on cfg_clk. ``flow/vt_hold.tcl`` (commit 020f50e) now mends such a miss at the top by a slower flavour of a cell on the path, the launching register when every logic cell is RVT, and a func session then judges setup and hold again. One swap (``core_rdata[26]_reg``, SDFHx1 L to R) gave 3.2 ps.
 
+Top sign-off, own checks and hand-off
+-------------------------------------
+
+``signoff run signoff/sunny_rib.toml -j 4 --record`` on the final top gave @@TOP_VERDICT@@: setup 16.0 ps at SS and hold 3.2 ps at FF in both modes (``slack``, 36 of 36), ``gatesim`` 24 of 24 on the final netlist with the five new cases, mutants 29 of 30 and 19 of 20 (one more proved equivalent by sign-off), @@TOP_FIGURES@@. The ``levels`` check read the partition's run above.
+
+``make -k check-own`` ran beside it, with the top timed on the flow's extraction and the partition on sign-off's. Flat timing passed at SS, TT and FF in both modes: setup 15.2 ps at SS, hold 9.6 ps at SS, 7.1 ps at TT and 3.0 ps at FF. Its boundary section judged 2,933 nets across partition pins with 4,262 checks and found no slew or load violation. The worst slew is 234.5 ps at SS on a net into ``u_blanker0`` against the kit's 320 ps, so the partition inputs meet the limit at every corner. The clock tree, hold-buffer (2.59% and 1.79% of cell area), macro-path, threshold-share (19.08% and 22.75% SLVT) and scan-shift checks passed at both levels.
+
+``check-reset-x`` fails: from 209 ns on, partition 3's FFT valid flag stays unknown after the resets are released in the four-state simulation (5,299 of 5,414 samples). The same check fails in the same way on the RTL of commit 7e3acb3, so the cause lies in the first 1.2 repairs, not in the three mends, and release 1.1 passed it. It is not diagnosed. The two-state bench from random start state (``reset_all``) passes.
+
+``make handoff`` built and read back every view and plain SDC, and every plain SDC equals the project's constraints at every corner, but the view-against-flat comparison fails on three of 39 rows: on the control bus hold, one pin reads 3.2 ps (SS), 7.0 ps (TT) and 7.1 ps (FF) better on the views than flat (``u_blanker0/ctl_threshold[2]`` and ``[3]``), against the 2 ps allowed. The group's worst hold is 42.2 ps on the views and 44.5 ps flat at FF, so no hold is at risk, but the views' input hold margin, calibrated on release 1.1, no longer bounds these pins.
+
 Not done
 --------
 
-- The top is laid out only up to its tree stage, so the top's sign-off, the own checks, the boundary slew at the partition pins, the hand-off and the top's half of the before-and-after table are not run.
-- The release run is not made.
+- The release run from a clean checkout (``make -j 3 signoff RELEASE=1``), its record and tag.
+- ``check-reset-x`` and the hand-off's view-against-flat comparison fail, as above.
+- The integration notes give 1.2's figures only for the clocks.
