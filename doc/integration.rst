@@ -261,7 +261,7 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
    * - ``core_clk``
      - TT
      - not measured flat
-     - top @@TT_CORE@@ (port registers)
+     - top 422.3 (port registers)
      - not measured flat
      - sign-off ``clocks``
    * - ``core_clk``

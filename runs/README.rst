@@ -314,3 +314,14 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 7,257
      - release_1_2_progress.rst
+   * - release 1.2, top layout on the third partition's views, working checkout
+     - bffce78 (RTL), 020f50e (flow)
+     - sunny_rib
+     - SIGNOFF PASS (29 checks)
+     - 16.0
+     - 0
+     - 3.2 (FF)
+     - 0
+     - 0
+     - 6,651
+     - release_1_2_progress.rst

@@ -166,7 +166,7 @@ The ECO stage repaired func hold but left setup at -2.6 ps and shift hold at -0.
 Top sign-off, own checks and hand-off
 -------------------------------------
 
-``signoff run signoff/sunny_rib.toml -j 4 --record`` on the final top gave @@TOP_VERDICT@@: setup 16.0 ps at SS and hold 3.2 ps at FF in both modes (``slack``, 36 of 36), ``gatesim`` 24 of 24 on the final netlist with the five new cases, mutants 29 of 30 and 19 of 20 (one more proved equivalent by sign-off), @@TOP_FIGURES@@. The ``levels`` check read the partition's run above.
+``signoff run signoff/sunny_rib.toml -j 4 --record`` on the final top gave SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna, rebuilt, faults, and record, since the run wrote the figures to runs/signoff.csv): setup 16.0 ps at SS and hold 3.2 ps at FF in both modes (``slack``, 36 of 36), ``gatesim`` 24 of 24 on the final netlist with the five new cases, mutants 29 of 30 and 19 of 20 (one more proved equivalent by sign-off), 43,405 cells in the synthesis netlist, 46,177 placed cells with 6,650.8 um2 of cell area, 332,872 um of wire, 275.1 mW, IR drop 1.94% and clock slew 46.1 ps at TT. The ``levels`` check read the partition's run above, and runs/before_after_1_2.rst now compares both levels with release 1.1.
 
 ``make -k check-own`` ran beside it, with the top timed on the flow's extraction and the partition on sign-off's. Flat timing passed at SS, TT and FF in both modes: setup 15.2 ps at SS, hold 9.6 ps at SS, 7.1 ps at TT and 3.0 ps at FF. Its boundary section judged 2,933 nets across partition pins with 4,262 checks and found no slew or load violation. The worst slew is 234.5 ps at SS on a net into ``u_blanker0`` against the kit's 320 ps, so the partition inputs meet the limit at every corner. The clock tree, hold-buffer (2.59% and 1.79% of cell area), macro-path, threshold-share (19.08% and 22.75% SLVT) and scan-shift checks passed at both levels.
 
