@@ -259,8 +259,9 @@ include flow/handoff.mk
 # SIGN-OFF
 # Both levels to GDS, then the sign-off command at each level and the own checks. The top's
 # run reads the partition's report, so it starts once the partition's run ends, beside the
-# own checks, which take the top's extraction from the flow. Every part runs even when an
-# earlier one fails, and the target fails if any did. RELEASE=1 gives the release run
+# own checks, which take the top's extraction from the flow. The hand-off follows the top's
+# run, whose extraction it delivers. Every part runs even when an earlier one fails, and
+# the target fails if any did. RELEASE=1 gives the release run
 # (--release). RECORD=1 writes the figures to runs/signoff.csv, which sign-off's record check
 # compares later runs with. Meant for make -j 3.
 RELEASE ?=
@@ -268,7 +269,7 @@ RECORD ?=
 SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release) $(if $(filter 1 yes,$(RECORD)),--record)
 SIGNOFF_DIR := build/signoff
 
-.PHONY: signoff signoff-rib_blanker signoff-sunny_rib check-own-signoff
+.PHONY: signoff signoff-rib_blanker signoff-sunny_rib check-own-signoff handoff-signoff
 signoff-rib_blanker: rib_blanker-views
 	@mkdir -p $(SIGNOFF_DIR)
 	timeout 3h signoff run signoff/rib_blanker.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rib_blanker; echo $$? > $(SIGNOFF_DIR)/status.rib_blanker
@@ -281,6 +282,10 @@ check-own-signoff: sunny_rib-final signoff-rib_blanker
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) -k check-own OWN_SIGNOFF_sunny_rib=build/sunny_rib/no_signoff_extraction; echo $$? > $(SIGNOFF_DIR)/status.own
 
-signoff: signoff-rib_blanker signoff-sunny_rib check-own-signoff
-	@cd $(SIGNOFF_DIR) && for part in rib_blanker sunny_rib own; do echo "$$part: exit $$(cat status.$$part)"; done
-	@! grep -qv '^0$$' $(SIGNOFF_DIR)/status.rib_blanker $(SIGNOFF_DIR)/status.sunny_rib $(SIGNOFF_DIR)/status.own
+handoff-signoff: signoff-sunny_rib
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) handoff; echo $$? > $(SIGNOFF_DIR)/status.handoff
+
+signoff: signoff-rib_blanker signoff-sunny_rib check-own-signoff handoff-signoff
+	@cd $(SIGNOFF_DIR) && for part in rib_blanker sunny_rib own handoff; do echo "$$part: exit $$(cat status.$$part)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_DIR)/status.rib_blanker $(SIGNOFF_DIR)/status.sunny_rib $(SIGNOFF_DIR)/status.own $(SIGNOFF_DIR)/status.handoff

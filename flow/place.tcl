@@ -55,6 +55,60 @@ repair_tie_fanout -separation 2 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 estimate_parasitics -placement
 repair_timing -setup
 
+# PORT BUFFERS
+# Repair can drop a data input's buffer and leave the pin on a long wire into a repeater
+# (21 fF behind two control pins, against 1.5 fF behind a buffer at the pin). The top's
+# timing views hold such a pin as one lumped capacitance, which reads its hold several ps
+# better than flat timing does. Where the first load lies beyond pin_buffer_reach, a buffer
+# is put back at the pin, and every buffer at a pin is kept from later repair.
+if {[info exists pin_buffer_reach]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports [lmap clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    get_name [get_property $clock sources]
+  }]
+  set restored 0
+  set kept 0
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set farthest 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set farthest [expr {max($farthest, $reach)}]
+    }
+    if {[llength $loads] == 1 && $farthest <= $pin_buffer_reach} {
+      set first [[lindex $loads 0] getInst]
+      if {[string match BUF* [[$first getMaster] getName]]} {
+        $first setDoNotTouch 1
+        incr kept
+      }
+      continue
+    }
+    set pins [lmap load $loads {
+      get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name==[[$load getMTerm] getName]"
+    }]
+    incr restored
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $pin_buffer_cell \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name pin_buffer -net_name pin_buffer]
+    [$block findInst [get_name $buffer]] setDoNotTouch 1
+  }
+  puts "port buffers: $restored put back at their pins, $kept kept"
+}
+
 # DETAILED PLACEMENT
 # The channel density caps steer global placement only. The legalizer and the placement
 # check take every blockage as hard, so they are removed here.

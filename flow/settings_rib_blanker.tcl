@@ -20,6 +20,10 @@ set pin_order constraints/rib_blanker.pins.csv
 
 # PLACEMENT
 set place_density 0.60
+# The top's timing views hold each input pin as a lumped capacitance, so every data input
+# keeps a buffer next to its pin.
+set pin_buffer_reach 10.0
+set pin_buffer_cell BUFx2_ASAP7_75t_L
 
 # CLOCK TREES
 # Means at SS with placement parasitics. The top reaches both clock pins after about
