@@ -60,7 +60,9 @@ repair_timing -setup
 # (21 fF behind two control pins, against 1.5 fF behind a buffer at the pin). The top's
 # timing views hold such a pin as one lumped capacitance, which reads its hold several ps
 # better than flat timing does. Where the first load lies beyond pin_buffer_reach, a buffer
-# is put back at the pin, and every buffer at a pin is kept from later repair.
+# is put back at the pin, and every buffer at a pin is kept from later repair once its
+# supplies are connected.
+set port_buffers {}
 if {[info exists pin_buffer_reach]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -92,7 +94,7 @@ if {[info exists pin_buffer_reach]} {
     if {[llength $loads] == 1 && $farthest <= $pin_buffer_reach} {
       set first [[lindex $loads 0] getInst]
       if {[string match BUF* [[$first getMaster] getName]]} {
-        $first setDoNotTouch 1
+        lappend port_buffers $first
         incr kept
       }
       continue
@@ -104,7 +106,7 @@ if {[info exists pin_buffer_reach]} {
     set buffer [insert_buffer -load_pins $pins -buffer_cell $pin_buffer_cell \
       -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
       -buffer_name pin_buffer -net_name pin_buffer]
-    [$block findInst [get_name $buffer]] setDoNotTouch 1
+    lappend port_buffers [$block findInst [get_name $buffer]]
   }
   puts "port buffers: $restored put back at their pins, $kept kept"
 }
@@ -131,6 +133,9 @@ if {$failed} {
 # SUPPLIES
 global_connect
 check_supplies
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # REPORTS
 estimate_parasitics -placement
