@@ -60,9 +60,8 @@ repair_timing -setup
 # (21 fF behind two control pins, against 1.5 fF behind a buffer at the pin). The top's
 # timing views hold such a pin as one lumped capacitance, which reads its hold several ps
 # better than flat timing does. Where the first load lies beyond pin_buffer_reach, a buffer
-# is put back at the pin, and every buffer at a pin is kept from later repair once its
-# supplies are connected.
-set port_buffers {}
+# is put back at the pin. Later stages may add hold buffers at the pin, so the buffers are
+# not made dont_touch.
 if {[info exists pin_buffer_reach]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,7 +93,6 @@ if {[info exists pin_buffer_reach]} {
     if {[llength $loads] == 1 && $farthest <= $pin_buffer_reach} {
       set first [[lindex $loads 0] getInst]
       if {[string match BUF* [[$first getMaster] getName]]} {
-        lappend port_buffers $first
         incr kept
       }
       continue
@@ -103,10 +101,9 @@ if {[info exists pin_buffer_reach]} {
       get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name==[[$load getMTerm] getName]"
     }]
     incr restored
-    set buffer [insert_buffer -load_pins $pins -buffer_cell $pin_buffer_cell \
+    insert_buffer -load_pins $pins -buffer_cell $pin_buffer_cell \
       -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name pin_buffer -net_name pin_buffer]
-    lappend port_buffers [$block findInst [get_name $buffer]]
+      -buffer_name pin_buffer -net_name pin_buffer
   }
   puts "port buffers: $restored put back at their pins, $kept kept"
 }
@@ -133,9 +130,6 @@ if {$failed} {
 # SUPPLIES
 global_connect
 check_supplies
-foreach buffer $port_buffers {
-  $buffer setDoNotTouch 1
-}
 
 # REPORTS
 estimate_parasitics -placement
