@@ -1572,7 +1572,7 @@ NO_LEAD_LINES = (32, 0, 33, 72)         # rx_clk cycles behind partition 1
 LEAD_RESET_LINES = (32, 0, 33, 48)      # partition 3 inside the window of the others
 
 
-def no_lead_scene(seed, lengths, marked, lines):
+def no_lead_scene(seed, lengths, marked, lines, phases=(500000,) * rm.PARTITIONS):
     """Links 1 ahead of the lead, 2 just behind it and 3 well behind, reach-back pulses."""
     scene, m = short_scene(seed, lengths)
     long_prefix, normal_prefix = NO_LEAD_PREFIX >> 16, NO_LEAD_PREFIX & 0x1FFF
@@ -1585,8 +1585,8 @@ def no_lead_scene(seed, lengths, marked, lines):
         return 3 + (3 * a + 7 * p + 5 * k) % 38
 
     reach_back_pulses(scene, m, lengths, prefixes, reach_of)
-    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=500000)
-             for p, lag in enumerate(lines)]
+    plans = [LinkPlan(scene, p, m, lead=LEAD_LINES + lag, phase_fs=phase)
+             for p, (lag, phase) in enumerate(zip(lines, phases))]
     return scene, m, plans
 
 
@@ -1649,6 +1649,62 @@ def check_lead_reset(case):
     if tag_2.prefix != NO_LEAD_PREFIX >> 16 or record[:2] != (10, 10):
         raise AssertionError(f"lead_reset: tag 2 prefix {tag_2.prefix}, antenna 36 {record[:2]}")
     print(f"lead_reset: {len(tags)} tagged symbols, "
+          f"{sum(n for _, n in model.counters[rm.MISSING])} closes without a tag")
+
+
+# The lead's restart marker leaves its delay line just ahead of the others' next markers,
+# so the symbol after each lead reset starts on every partition within a few core cycles.
+ALIGNED_LENGTHS = [336, 333, 338, 331, 330, 340, 334, 337, 332, 339, 335, 330, 333, 338, 336]
+ALIGNED_RESETS = ((3, 60), (6, 90), (9, 115), (12, 140))
+ALIGNED_LINES = (0, 1, 2, 1)                            # rx_clk cycles behind the lead
+ALIGNED_PHASES = (500000, 500000, 500000, 1300000)
+ALIGNED_AHEAD = 1.5                                     # ns, lead start before any other
+
+
+def case_lead_reset_aligned():
+    # symbol 4 (tag 2) ends with 33 blanked instants on partition 2 antenna 4 (antenna 36)
+    scene, m, plans = no_lead_scene(136, ALIGNED_LENGTHS, {(4, 2, 4): 33}, ALIGNED_LINES,
+                                    ALIGNED_PHASES)
+    case = Case("lead_reset_aligned", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.write(400, rm.PREFIX, NO_LEAD_PREFIX)
+    case.write(800, rm.LONGPOS, NO_LEAD_LONGPOS)
+    for k, instant in ALIGNED_RESETS:
+        at = int(plans[0].time(m[k] + instant)) + 0.5
+        case.rx_resets[0].append((at, LEAD_RESET_HOLD))
+    case.closing(COUNTERS)
+    return case
+
+
+def check_lead_reset_aligned(case):
+    """lead_reset's windows, with every restart start on the lead ahead of the others."""
+    model = case.model
+    tags = [symbol.tag for symbol in model.symbols]
+    if len(tags) != len(ALIGNED_LENGTHS) - 2 * len(ALIGNED_RESETS):
+        raise AssertionError(f"lead_reset_aligned: {len(tags)} tagged symbols")
+    if any(len(symbol.members) != rm.PARTITIONS for symbol in model.symbols):
+        raise AssertionError("lead_reset_aligned: a tagged window lacks a partition")
+    tag_2 = model.symbols[2]
+    record = next(c for c in tag_2.members if c.partition == 2).records[4]
+    if tag_2.prefix != NO_LEAD_PREFIX >> 16 or record[:2] != (10, 10):
+        raise AssertionError(f"lead_reset_aligned: tag 2 prefix {tag_2.prefix}, "
+                             f"antenna 36 {record[:2]}")
+
+    # A symbol starts on a partition as word 0 of the instant that pushes its marker out
+    # arrives, so the restart starts are compared at that line on every link.
+    m = starts(ALIGNED_LENGTHS)
+    for k, _ in ALIGNED_RESETS:
+        restart = m[k + 1] + rm.DELAY
+        times = [plan.time(restart) for plan in case.plans]
+        ahead = min(times[1:]) - times[0]
+        spread = max(times) - times[0]
+        if ahead < ALIGNED_AHEAD or spread > 2 * rm.RX_PERIOD_FS * 1e-6 + 0.001:
+            raise AssertionError(f"lead_reset_aligned: after the reset in symbol {k} the lead "
+                                 f"starts {ahead:.2f} ns ahead, and the starts spread over "
+                                 f"{spread:.2f} ns")
+        print(f"lead_reset_aligned: after the reset in symbol {k} the lead starts "
+              f"{ahead:.2f} ns ahead, all within {spread:.2f} ns")
+    print(f"lead_reset_aligned: {len(tags)} tagged symbols, "
           f"{sum(n for _, n in model.counters[rm.MISSING])} closes without a tag")
 
 
@@ -1739,6 +1795,7 @@ REPAIR_BUILDERS = {
     "prefix_zero": (case_prefix_zero, None),
     "no_lead_close": (case_no_lead_close, None),
     "lead_reset": (case_lead_reset, None),
+    "lead_reset_aligned": (case_lead_reset_aligned, None),
     "early_tlast": (case_early_tlast, early_tlast_beats),
 }
 
@@ -1752,6 +1809,7 @@ CHECKS = {
     "prefix_zero": check_prefix_zero,
     "no_lead_close": check_no_lead_close,
     "lead_reset": check_lead_reset,
+    "lead_reset_aligned": check_lead_reset_aligned,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,
