@@ -104,7 +104,7 @@
       "+case=workload",
       "+case=saturation,first_instants",
       "+case=pulses,prefix_zero",
-      "+case=floor,settle_raise",
+      "+case=floor,settle_raise,lead_reset_aligned",
       "+case=links,prefix_lag",
       "+case=reset_core,restart_core,early_tlast",
       "+case=reset_rx,restart_rx,lead_reset",
