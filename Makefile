@@ -25,7 +25,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
 
-.PHONY: src lint bench bench-1.1 bench-prior check-floorplan clean-flow
+.PHONY: src lint bench bench-1.1 bench-prior bench-powerup check-floorplan clean-flow
 
 # The copy is made in a folder of its own and replaces build/src only when its content
 # differs, under a lock, so that targets started side by side never see a half-made copy.
@@ -242,6 +242,45 @@ bench-prior:
 	done; \
 	echo "bench-prior: $$caught of $$((caught + missed + broken)) runs fail on $(BENCH_PRIOR_COMMIT)"; \
 	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
+# POWER-UP BENCH
+# The sign-off bench inside tb/powerup/sunny_rib_tb_powerup.sv, which gives one partition's
+# receive FIFO a read pointer of 40 before the first reset. Sign-off's bench may not reach
+# into the design, so these runs stay outside BENCH_RUNS. Every run must pass, and a run
+# whose state did not hold until the first clock edges fails.
+BENCH_POWERUP_DIR := build/bench_powerup
+POWERUP_RUNS := \
+  "+case=powerup +powerup_partition=0" \
+  "+case=powerup +powerup_partition=1" \
+  "+case=powerup +powerup_partition=2" \
+  "+case=powerup +powerup_partition=3" \
+  "+case=powerup +powerup_partition=0 +powerup_state=0"
+
+# Arguments: top module, RTL folder, RTL files, output folder.
+define bench_build
+	@mkdir -p $(4)
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) --timing -Wno-fatal -I$(2) -Itb --top-module $(1) \
+	  --MAKEFLAGS OPT_FAST=-O1 --MAKEFLAGS OPT_GLOBAL=-O1 \
+	  --Mdir $(4)/obj $(if $(filter sunny_rib_tb_powerup,$(1)),tb/powerup/sunny_rib_tb_powerup.sv) \
+	  tb/sunny_rib_tb.sv $(filter-out tb/sunny_rib_tb.sv,$(wildcard tb/*.sv)) $(3) $(MODELS) \
+	  > $(4)/build.log 2>&1 || { tail -20 $(4)/build.log; exit 1; }
+endef
+
+bench-powerup: src
+	$(call bench_build,sunny_rib_tb_powerup,$(SRC)/rtl,$(RTL),$(BENCH_POWERUP_DIR))
+	@passed=0; failed=0; \
+	for run in $(POWERUP_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/+case=//; s/+powerup_partition=/p/; s/+powerup_state=/s/; s/ /_/g'); \
+	  timeout 10m $(BENCH_POWERUP_DIR)/obj/Vsunny_rib_tb_powerup $$run +period_ns=0.941 > $(BENCH_POWERUP_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_POWERUP_DIR)/$$name.log \
+	     && ! grep -q "^BENCH FAIL" $(BENCH_POWERUP_DIR)/$$name.log; then \
+	    printf '%-28s pass\n' "$$name"; passed=$$((passed + 1)); \
+	  else \
+	    printf '%-28s FAIL: %s\n' "$$name" "$$(grep -m 1 -E '^(MISMATCH|BENCH FAIL)' $(BENCH_POWERUP_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "bench-powerup: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 clean-flow:
 	rm -rf build/rib_blanker build/sunny_rib build/check

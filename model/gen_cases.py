@@ -1762,6 +1762,33 @@ def early_tlast_beats(case):
     return beats
 
 
+# RECEIVE FIFO FROM A POWER-UP STATE
+# The case itself is plain. sunny_rib_tb_powerup gives one partition's receive FIFO a read
+# pointer away from its write pointer before the first reset, which only the FIFO's clear
+# handshake puts right.
+POWERUP_LENGTHS = [330, 334, 338, 331]
+
+
+def case_powerup():
+    scene, m = short_scene(137, POWERUP_LENGTHS)
+    scene.pulse(m[1] + 120, 40)
+    plans = [LinkPlan(scene, p, m, phase_fs=450000 + 300000 * p) for p in range(rm.PARTITIONS)]
+    case = Case("powerup", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.closing(COUNTERS + [("r", rm.RXDROP + p) for p in range(rm.PARTITIONS)])
+    return case
+
+
+def check_powerup(case):
+    """Each partition's first FFT word is pair 0 of its first marker."""
+    for p in range(rm.PARTITIONS):
+        _, _, word = case.model.fft[p][0]
+        if not word >> 69 & 1 or word >> 64 & 0x7:
+            raise AssertionError(f"powerup: partition {p} starts with FFT word {word:018x}")
+    print(f"powerup: {len(case.model.stored())} symbols stored, the first word of every "
+          f"partition is its first marker's pair 0")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1797,6 +1824,7 @@ REPAIR_BUILDERS = {
     "lead_reset": (case_lead_reset, None),
     "lead_reset_aligned": (case_lead_reset_aligned, None),
     "early_tlast": (case_early_tlast, early_tlast_beats),
+    "powerup": (case_powerup, None),
 }
 
 CHECKS = {
@@ -1810,6 +1838,7 @@ CHECKS = {
     "no_lead_close": check_no_lead_close,
     "lead_reset": check_lead_reset,
     "lead_reset_aligned": check_lead_reset_aligned,
+    "powerup": check_powerup,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,

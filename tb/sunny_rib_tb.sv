@@ -5,7 +5,7 @@
 
 module sunny_rib_tb;
 
-  localparam longint START_FS = 200_000_000;
+  parameter longint START_FS = 200_000_000;
   localparam int EQ_CAP = 1 << 13;
   localparam int BEAT_CAP = 1 << 17;
   localparam int EVENT_CAP = 1 << 12;
