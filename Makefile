@@ -25,7 +25,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 FLOW_COMMON = flow/platform.tcl flow/settings_$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/timing_libs.tcl
 
-.PHONY: src lint bench bench-1.1 bench-prior bench-powerup check-floorplan clean-flow
+.PHONY: src lint bench bench-1.1 bench-prior bench-powerup bench-b3fbcf1 check-floorplan clean-flow
 
 # The copy is made in a folder of its own and replaces build/src only when its content
 # differs, under a lock, so that targets started side by side never see a half-made copy.
@@ -281,6 +281,45 @@ bench-powerup: src
 	done; \
 	echo "bench-powerup: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# RELEASE 1.2 BENCH BEFORE THE LAST MENDS
+# lead_reset_aligned on the sign-off bench and every power-up run, each alone, against the
+# RTL of BENCH_B3_COMMIT (rtl/ and patches/), which has neither the ctl_prefix mend nor the
+# receive FIFO's. Every run must fail, and the target prints the first failing check of
+# each. A run whose case files cannot be read or whose power-up state did not hold has
+# tested nothing and fails the target.
+BENCH_B3_DIR := build/bench_b3fbcf1
+BENCH_B3_COMMIT := b3fbcf1
+BENCH_B3_RUNS := "+case=lead_reset_aligned"
+
+bench-b3fbcf1:
+	@rm -rf $(BENCH_B3_DIR)/rtl $(BENCH_B3_DIR)/patches
+	@mkdir -p $(BENCH_B3_DIR)
+	git archive $(BENCH_B3_COMMIT) rtl patches | tar -x -C $(BENCH_B3_DIR)
+	@for patch in $(BENCH_B3_DIR)/patches/*.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BENCH_B3_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(call bench_build,sunny_rib_tb,$(BENCH_B3_DIR)/rtl,$(BENCH_B3_DIR)/rtl/*.sv,$(BENCH_B3_DIR)/sunny_rib_tb)
+	$(call bench_build,sunny_rib_tb_powerup,$(BENCH_B3_DIR)/rtl,$(BENCH_B3_DIR)/rtl/*.sv,$(BENCH_B3_DIR)/sunny_rib_tb_powerup)
+	@caught=0; missed=0; broken=0; \
+	for top in sunny_rib_tb sunny_rib_tb_powerup; do \
+	  if [ $$top = sunny_rib_tb ]; then set -- $(BENCH_B3_RUNS); else set -- $(POWERUP_RUNS); fi; \
+	  for run in "$$@"; do \
+	    name=$$(echo "$$run" | sed 's/+case=//; s/+powerup_partition=/p/; s/+powerup_state=/s/; s/ /_/g'); \
+	    timeout 10m $(BENCH_B3_DIR)/$$top/obj/V$$top $$run +period_ns=0.941 > $(BENCH_B3_DIR)/$$name.log 2>&1; status=$$?; \
+	    if grep -q -E "case files unusable|deposit not held" $(BENCH_B3_DIR)/$$name.log; then \
+	      printf '%-28s NOT RUN: %s\n' "$$name" "$$(grep -m 1 -E '^(MISMATCH|BENCH FAIL)' $(BENCH_B3_DIR)/$$name.log)"; broken=$$((broken + 1)); \
+	    elif [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_B3_DIR)/$$name.log \
+	       && ! grep -q "^BENCH FAIL" $(BENCH_B3_DIR)/$$name.log; then \
+	      printf '%-28s PASSES on $(BENCH_B3_COMMIT)\n' "$$name"; missed=$$((missed + 1)); \
+	    else \
+	      first=$$(grep -m 1 -E "^(MISMATCH|BENCH FAIL)" $(BENCH_B3_DIR)/$$name.log); \
+	      printf '%-28s fails: %s\n' "$$name" "$${first:-exit $$status, no BENCH PASS}"; caught=$$((caught + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-b3fbcf1: $$caught of $$((caught + missed + broken)) runs fail on $(BENCH_B3_COMMIT)"; \
+	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 clean-flow:
 	rm -rf build/rib_blanker build/sunny_rib build/check
