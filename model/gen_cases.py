@@ -1573,7 +1573,7 @@ LEAD_RESET_LINES = (32, 0, 33, 48)      # partition 3 inside the window of the o
 
 
 def no_lead_scene(seed, lengths, marked, lines, phases=(500000,) * rm.PARTITIONS):
-    """Links 1 ahead of the lead, 2 just behind it and 3 well behind, reach-back pulses."""
+    """Links at the given offsets and phases, with reach-back pulses in every symbol."""
     scene, m = short_scene(seed, lengths)
     long_prefix, normal_prefix = NO_LEAD_PREFIX >> 16, NO_LEAD_PREFIX & 0x1FFF
     prefixes = [long_prefix if (NO_LEAD_LONGPOS >> (k % rm.SLOT)) & 1 else normal_prefix
