@@ -66,7 +66,7 @@ Function
      - One prefix register gives a 64-sample error in N on every long-prefix symbol, or on every normal one.
      - serious
      - ``PREFIX`` holds the normal and the long prefix, and ``LONGPOS`` marks the long positions in the slot. The top selects each symbol's prefix over ``ctl_prefix`` before the symbol starts, and each partition holds it for that symbol (specification, Partition edge).
-     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions), ``first_instants`` (a prefix of 2 on a partition that closes first), ``prefix_zero`` (a prefix of 0 after one of 288), ``no_lead_close`` and ``lead_reset`` (windows without a lead close)
+     - ``links`` (long-prefix symbol), ``backpressure`` (slot position wraps to a long prefix), ``prefix_lag`` (long and normal prefixes on lagging partitions), ``first_instants`` (a prefix of 2 on a partition that closes first), ``prefix_zero`` (a prefix of 0 after one of 288), ``no_lead_close`` and ``lead_reset`` (windows without a lead close), ``lead_reset_aligned`` (the lead's restart marker leaves with the others' markers)
      - passes
    * - S6
      - The first marker after reset makes a close with no symbol before it. The collector stores it as tag 0, and the first real symbol gets tag 1.
@@ -91,8 +91,8 @@ Limits, errors and mode changes
    * - R7
      - An rx reset alone, with both pointers at 43, changes five Gray bits at once. The core side then reads 85 or 20 stale words, old markers among them.
      - serious
-     - A link reset clears both pointers through a handshake that completes while the reset is held. A core reset leaves the rx side running, and the core side discards entries up to the next marker.
-     - ``reset_rx``, ``reset_core``, ``reset_all``, and ``restart_rx``, ``restart_core`` and ``restart_both`` (a marker at each rx_clk edge from the first after the reset ends)
+     - A link reset clears both pointers through a handshake that runs from any state and completes while the reset is held. A core reset leaves the rx side running, and the core side discards entries up to the next marker.
+     - ``reset_rx``, ``reset_core``, ``reset_all``, and ``restart_rx``, ``restart_core`` and ``restart_both`` (a marker at each rx_clk edge from the first after the reset ends); ``powerup`` under ``make bench-powerup`` (a FIFO that starts with its read pointer at 40), on the RTL only, and ``make check-reset-x`` (every register unknown at start)
      - passes
    * - R8
      - A frame cut after two words shifts the eight-deep state chains, so antenna 0 uses antenna 8's state and bank until core reset.

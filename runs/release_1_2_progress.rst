@@ -174,6 +174,22 @@ Top sign-off, own checks and hand-off
 
 ``make handoff`` built and read back every view and plain SDC, and every plain SDC equals the project's constraints at every corner, but the view-against-flat comparison fails on three of 39 rows: on the control bus hold, one pin reads 3.2 ps (SS), 7.0 ps (TT) and 7.1 ps (FF) better on the views than flat (``u_blanker0/ctl_threshold[2]`` and ``[3]``), against the 2 ps allowed. The group's worst hold is 42.2 ps on the views and 44.5 ps flat at FF, so no hold is at risk, but the views' input hold margin, calibrated on release 1.1, no longer bounds these pins.
 
+Lead restart and power-up mends
+-------------------------------
+
+Two more defects were found in the repairs at commit b3fbcf1, and commit 3e8ca7b mends both in patches/.
+
+In ``rib_collector``, ``lead_sending`` follows the lead's registered FFT valid flag at once, while ``hold_left`` is loaded from ``fft_start_seen`` only at the next edge. When the lead's restart marker after a link reset left its delay line in the same cycle as the other partitions' next markers, the collector saw the lead's first word with ``hold_left`` still at zero and no window open, and ``ctl_prefix`` took the prefix of the slot position after the next tag about two core cycles after every partition had started the symbol. The load of ``ctl_prefix`` now also waits for ``fft_start_seen`` to be zero, so a start counts from the cycle in which it is seen. ``lead_started`` is also set one edge after the start that it follows, but until then it blocks the load itself.
+
+In ``rib_rx_fifo``, the first 1.2 repair had taken the reset off the rx state, and in HUNT_FIRST a link reset requested a clear only when the write side was not at zero. From a power-up state with the write side at zero and the read pointer at 40, no reset ran the clear, and the core side read entries that were never written. The same loop kept the handshake unknown in four-state simulation, which is why ``check-reset-x`` failed. A link reset now holds the clear request, the rx state (HUNT_FIRST) and, once the acknowledge arrives, the write pointer at zero for as long as it lasts, from any state. The first marker may be written once the acknowledge has arrived and the write side is at zero, so a marker that arrives as the reset ends is still kept while the request and acknowledge fall. ``make bench`` passed 12 of 12 on the mended RTL and ``make check-reset-x`` passed, with 0 unknown samples after release (5,299 before).
+
+The cases come from the documents' rules (commits dcdecf6 to d9c49e4). ``lead_reset_aligned`` gives the lead's restart marker a start 2.03 ns ahead of the other links at every restart, and joins the run ``floor,settle_raise``, so sign-off keeps twelve runs. ``powerup`` needs a power-up state that sign-off's bench may not set, so ``make bench-powerup`` runs it under a wrapper that sets one partition's FIFO at time 0, once for each partition and once with the rx state at 0. ``make bench-b3fbcf1`` runs each alone on the RTL of commit b3fbcf1, where all six fail (tests/cases/README.rst gives the first failing checks): ``lead_reset_aligned`` at ``eq`` word 32, where antenna 36 gets gain 0x4AAA and noise scale 0x4AA for 0xFFFF, and ``powerup`` at the ``MISSING`` read for partition 0 and at the partition's first ``eq`` group for partitions 1 to 3. All six pass on the mended RTL. Sign-off's bench timer reads about 50 s for the twelve runs, against its 40 s note (44 s before the new case).
+
+Partition pin buffers
+---------------------
+
+The two control pins that failed the views' comparison, ``ctl_threshold[2]`` and ``[3]``, carried 21.6 and 20.5 fF in the partition views against 1.4 to 2.1 fF on their neighbours. In the placed partition each drove a BUFx12f repeater 124 um from the pin, because repair in the placement stage had dropped the pin's input buffer. The views hold a pin as one lumped capacitance, so the top's driver charged 21 fF at once, and the pin's hold read up to 7.1 ps better than flat timing, where the wire's resistance shields the far load. The other pins read at most 1.1 ps better. The placement stage of the partition now puts a BUFx2 back at any data input whose first load lies more than 10 um away (flow/place.tcl, PORT BUFFERS). On the 1.2 placement it restored two buffers and found 184 pins already buffered. A first try made the pin buffers dont_touch, which left their supply pins unconnected and then stopped the tree stage's hold repair (RSZ-3009), so they stay free.
+
 Not done
 --------
 
