@@ -73,7 +73,7 @@ if {[info exists pin_buffer_reach]} {
   set kept 0
   foreach port [all_inputs] {
     set name [get_name $port]
-    if {$name in $clock_ports} {
+    if {$name in $clock_ports || $name in $pin_buffer_skip} {
       continue
     }
     set bterm [$block findBTerm $name]

@@ -24,6 +24,7 @@ set place_density 0.60
 # keeps a buffer next to its pin.
 set pin_buffer_reach 10.0
 set pin_buffer_cell BUFx2_ASAP7_75t_L
+set pin_buffer_skip {scan_en} ;# held by case analysis here, buffered by the stitch stage
 
 # CLOCK TREES
 # Means at SS with placement parasitics. The top reaches both clock pins after about
