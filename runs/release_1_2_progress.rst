@@ -190,6 +190,22 @@ Partition pin buffers
 
 The two control pins that failed the views' comparison, ``ctl_threshold[2]`` and ``[3]``, carried 21.6 and 20.5 fF in the partition views against 1.4 to 2.1 fF on their neighbours. In the placed partition each drove a BUFx12f repeater 124 um from the pin, because repair in the placement stage had dropped the pin's input buffer. The views hold a pin as one lumped capacitance, so the top's driver charged 21 fF at once, and the pin's hold read up to 7.1 ps better than flat timing, where the wire's resistance shields the far load. The other pins read at most 1.1 ps better. The placement stage of the partition now puts a BUFx2 back at any data input whose first load lies more than 10 um away (flow/place.tcl, PORT BUFFERS). On the 1.2 placement it restored two buffers and found 184 pins already buffered. A first try made the pin buffers dont_touch, which left their supply pins unconnected and then stopped the tree stage's hold repair (RSZ-3009), so they stay free.
 
+Fourth partition layout
+-----------------------
+
+The partition was laid out again from synthesis with the mended receive FIFO and the pin buffers, in the release run's clean checkout (runs/release_1_2.rst). Placement restored one pin buffer (``ctl_threshold[1]``) and found 184 pins already buffered. ``ctl_threshold[2]`` and ``[3]`` kept their own input buffers in this placement.
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   tree (placement RC)          2.6          -42.9          -46.6   (before the tree's hold repair)
+   global route                 9.1            5.7            5.1
+   detailed route             -12.5           12.3           -1.2   (shift)
+   post-route ECO             -12.0           12.8            3.5   (shift FF 3.6)
+   threshold swap              15.7           12.8            3.5   (three buffers to SLVT)
+
+The setup miss after routing is the output budget of ``fft_data[4]``, from ``u_output.fft_data[4]_reg`` through its output buffer. The threshold stage mended it and its neighbours by swapping three buffers to SLVT, two of them output buffers.
+
 Not done
 --------
 
