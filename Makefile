@@ -344,6 +344,13 @@ include flow/handoff.mk
 # compares later runs with. Meant for make -j 3.
 RELEASE ?=
 RECORD ?=
+# Sign-off compares a release run's figures with runs/signoff.csv, and refuses to write them
+# in the same run, so a new layout is recorded first.
+ifneq ($(filter 1 yes,$(RELEASE)),)
+ifneq ($(filter 1 yes,$(RECORD)),)
+$(error RELEASE=1 and RECORD=1 cannot be combined: record a new layout's figures in a run of its own first)
+endif
+endif
 SIGNOFF_FLAGS := $(if $(filter 1 yes,$(RELEASE)),--release) $(if $(filter 1 yes,$(RECORD)),--record)
 SIGNOFF_DIR := build/signoff
 
