@@ -43,6 +43,21 @@ puts $report "corner setup/hold before: [join $corners { }]: [worst_slacks]"
 # the slowest stage of the worst path that misses the margin, and undoes a swap that leaves
 # negative hold. The margin covers the step from the flow's extraction to sign-off's.
 set vt_setup_margin 5.0
+# Port budgets count from the register nearest the clock's mean arrival. With three corners
+# in one session that register is picked over all three, while sign-off, one corner a
+# session, picks it per corner. On the fourth partition layout the picks differed by 16 ps
+# at SS, and an output budget that held here by 15.7 ps missed in sign-off by 0.1 ps. Paths
+# to or from a data port are therefore held to vt_port_margin.
+set vt_port_margin 20.0
+set clock_ports [lmap clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  get_name [get_property $clock sources]
+}]
+set data_inputs [lmap port [all_inputs] {
+  set name [get_name $port]
+  if {$name in $clock_ports} continue
+  set port
+}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -73,13 +88,32 @@ if {$pass eq "func"} {
   set tried {}
   for {set round 0} {$round < 200} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      break
-    }
-    set name [stage_to_swap [lindex $paths 0] $tried]
-    if {$name eq ""} {
-      puts $report "no cell left to swap on the path to [get_full_name [get_property [lindex $paths 0] endpoint]]"
-      break
+    set name ""
+    if {[llength $paths]} {
+      set name [stage_to_swap [lindex $paths 0] $tried]
+      if {$name eq ""} {
+        puts $report "no cell left to swap on the path to [get_full_name [get_property [lindex $paths 0] endpoint]]"
+        break
+      }
+    } else {
+      # A call to find_timing_paths frees the paths of the call before it.
+      set best_slack ""
+      foreach query [list [list -to [all_outputs]] [list -from $data_inputs]] {
+        foreach path [find_timing_paths {*}$query -path_delay max -slack_max $vt_port_margin -group_path_count 1000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$best_slack ne "" && $slack >= $best_slack} {
+            continue
+          }
+          set candidate [stage_to_swap $path $tried]
+          if {$candidate ne ""} {
+            set name $candidate
+            set best_slack $slack
+          }
+        }
+      }
+      if {$name eq ""} {
+        break
+      }
     }
     lappend tried $name
     set inst [$block findInst $name]
