@@ -49,13 +49,14 @@ set vt_setup_margin 5.0
 # at SS, and an output budget that held here by 15.7 ps missed in sign-off by 0.1 ps. Paths
 # to or from a data port are therefore held to vt_port_margin.
 set vt_port_margin 20.0
-set clock_ports [lmap clock [all_clocks] {
-  if {[$clock is_virtual]} continue
-  get_name [get_property $clock sources]
-}]
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set data_inputs [lmap port [all_inputs] {
-  set name [get_name $port]
-  if {$name in $clock_ports} continue
+  if {[get_full_name $port] in $clock_sources} continue
   set port
 }]
 set block [ord::get_db_block]
