@@ -206,7 +206,7 @@ The partition was laid out again from synthesis with the mended receive FIFO and
 
 The setup miss after routing is the output budget of ``fft_data[4]``, from ``u_output.fft_data[4]_reg`` through its output buffer. The threshold stage mended it and its neighbours by swapping three buffers to SLVT, two of them output buffers.
 
-Sign-off's record run on that database failed ``slack`` on one item: func setup at SS was -0.08 ps on ``fft_data[4]``, where the threshold stage had read 15.7 ps. An SS-only session that reads the flow's extraction before the constraints, as sign-off does, read -0.1 ps on the same path. The port budgets count from the register nearest the clock's mean arrival (``at_mean_arrival``), and with SS, TT and FF loaded in one session that register is picked over all three corners, while sign-off picks it per corner. The two picks differ by 16 ps of arrival at SS here. The threshold stage now holds paths to and from data ports to 20 ps (flow/vt_swap.tcl, commit 79b62ef). On the same ECO database it swapped five cells instead of three, two more inverters on the ``fft_data`` path, and the SS-only session then read 14.6 ps worst setup (``fft_data[2]``) and 21.5 ps on ``fft_data[4]``. The release run was stopped, the clone brought to commit 79b62ef, and ``make -j 3 signoff RECORD=1`` started again: only the partition's threshold stage and what follows it ran again.
+Sign-off's record run on that database failed ``slack`` on one item: func setup at SS was -0.08 ps on ``fft_data[4]``, where the threshold stage had read 15.7 ps. An SS-only session that reads the flow's extraction before the constraints, as sign-off does, read -0.1 ps on the same path. The port budgets count from the register nearest the clock's mean arrival (``at_mean_arrival``), and with SS, TT and FF loaded in one session that register is picked over all three corners, while sign-off picks it per corner. The two picks differ by 16 ps of arrival at SS here. The threshold stage now holds paths to and from data ports to 20 ps (flow/vt_swap.tcl, commits 79b62ef and 65ea51c, the second because the shift session found two source pins on a clock). On the same ECO database it swapped five cells instead of three, two more inverters on the ``fft_data`` path, and the SS-only session then read 14.6 ps worst setup (``fft_data[2]``) and 21.5 ps on ``fft_data[4]``. The release run was stopped, the clone brought to commit 79b62ef, and ``make -j 3 signoff RECORD=1`` started again: only the partition's threshold stage and what follows it ran again.
 
 Not done
 --------
