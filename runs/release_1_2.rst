@@ -1,0 +1,48 @@
+Release 1.2 run
+===============
+
+Release 1.2 was laid out and signed off in one clean clone with an empty build folder, with ``make -j 3 signoff``. The run started at commit 18c754a at 02:16 UTC on 2026-12-26 and was stopped and started again in the same clone three times, each time after a commit that the run needed. Every stage that had finished was kept, because its inputs' content was unchanged, and only what followed the change ran again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - restart
+     - clone at
+     - cause
+   * - 04:11
+     - 18c754a
+     - The run was first started with ``RELEASE=1 RECORD=1``. Sign-off refused the partition's run with "CI and releases compare figures with the record; write it in a run of your own", so the run went on with ``RECORD=1`` alone. The Makefile now refuses the pair (commit f74013e).
+   * - 04:28
+     - 79b62ef
+     - The partition's record run failed ``slack`` by 0.08 ps at SS on ``fft_data[4]``, where the threshold-flavour stage had read 15.7 ps. That stage now holds port paths to 20 ps (runs/release_1_2_progress.rst, Fourth partition layout).
+   * - 04:41
+     - 65ea51c
+     - The threshold-flavour stage's shift session stopped on a clock with two source pins (STA-2204).
+
+The clone was brought forward to commit 5bbda78 at 05:42 for the partition's ``--release`` run, which needs the recorded figures in runs/signoff.csv. That commit adds only the record, so no stage ran again. The installed sign-off command was version 1.6d.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``signoff run signoff/rib_blanker.toml -j 4 --record`` (in ``make signoff``)
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote the figures
+
+Setup is 14.6 ps at SS (``fft_data[2]``) and hold 1.1 ps at FF (``u_ctl.prefix[8]_reg`` from ``ctl_prefix[8]``), in func mode, and slack passes all 36 items. Shift hold is 3.6 ps at FF. The cell area is 7,144.7 um2, the wire 272,737 um, the power 63.4 mW (43.8 mW in the macros), the IR drop 0.28% on VDD and 0.27% on VSS, and clock slew 50.6 ps at TT. ``gatesim`` passed all 24 items on the synthesis and final netlists, ``lead_reset_aligned`` included. Mutants: 27 of 30 and 19 of 20, with the survivors 7, 17, 19 and 103 of runs/bench_mutants.rst. Placement restored one pin buffer (``ctl_threshold[1]``), and the threshold stage swapped five cells to SLVT.
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   tree (placement RC)          2.6          -42.9          -46.6   (before the tree's hold repair)
+   global route                 9.1            5.7            5.1
+   detailed route             -12.5           12.3           -1.2   (shift)
+   post-route ECO             -12.0           12.8            3.5   (shift FF 3.6)
+   threshold swap              28.4           12.8            3.5   (flow's three-corner session)
+   sign-off                    14.6            2.0            1.1
