@@ -34,6 +34,9 @@ Partition
    * - ``signoff run signoff/rib_blanker.toml -j 4 --record`` (in ``make signoff``)
      - SIGNOFF PASS
      - 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote the figures
+   * - ``signoff run signoff/rib_blanker.toml -j 4 --release`` (by hand in the clone, at commit 5bbda78, beside the top's routing)
+     - SIGNOFF PASS
+     - 29 passed, ``record`` included (21 of 21 figures within 2% of the recorded ones); not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup is 14.6 ps at SS (``fft_data[2]``) and hold 1.1 ps at FF (``u_ctl.prefix[8]_reg`` from ``ctl_prefix[8]``), in func mode, and slack passes all 36 items. Shift hold is 3.6 ps at FF. The cell area is 7,144.7 um2, the wire 272,737 um, the power 63.4 mW (43.8 mW in the macros), the IR drop 0.28% on VDD and 0.27% on VSS, and clock slew 50.6 ps at TT. ``gatesim`` passed all 24 items on the synthesis and final netlists, ``lead_reset_aligned`` included. Mutants: 27 of 30 and 19 of 20, with the survivors 7, 17, 19 and 103 of runs/bench_mutants.rst. Placement restored one pin buffer (``ctl_threshold[1]``), and the threshold stage swapped five cells to SLVT.
 
