@@ -33,15 +33,22 @@ proc worst_slacks {} {
 }
 
 set report [open $out/reports/vt_swap_$pass.txt w]
-puts $report "corner setup/hold before: [join $corners { }]: [worst_slacks]"
+set before [worst_slacks]
+puts $report "corner setup/hold before: [join $corners { }]: $before"
+set hold_floor [dict create]
+foreach corner $corners {
+  dict set hold_floor $corner [expr {min(0.0, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
 
 # SETUP BY THRESHOLD FLAVOUR
 # The last setup misses of the routed database are mended only by the fastest threshold
 # flavour of a cell on the path, whose layout and pins are those of the cell it replaces,
 # so no cell moves and no wire changes. The swap is made in the database alone: the
 # resizer's swap reroutes the cell's nets, and this stage does not route. Each round swaps
-# the slowest stage of the worst path that misses the margin, and undoes a swap that leaves
-# negative hold. The margin covers the step from the flow's extraction to sign-off's.
+# the slowest stage of the worst path that misses the margin, and undoes a swap that takes a
+# corner's hold below zero or below where the stage found it. A hold miss that the post-route
+# ECO left is the next session's (flow/vt_hold.tcl at the top), so it does not stop the setup
+# swaps. The margin covers the step from the flow's extraction to sign-off's.
 set vt_setup_margin 5.0
 # Port budgets count from the register nearest the clock's mean arrival. With three corners
 # in one session that register is picked over all three, while sign-off, one corner a
@@ -126,7 +133,7 @@ if {$pass eq "func"} {
     $inst swapMaster [$db findMaster $new]
     set hold_ok 1
     foreach corner $corners {
-      if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.0} {
+      if {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min] < [dict get $hold_floor $corner]} {
         set hold_ok 0
       }
     }
@@ -146,13 +153,13 @@ if {$pass eq "func"} {
 }
 
 # CHECK
-# A swap speeds its cell's own paths, so hold is judged again in both modes and setup in this
-# one, all against zero.
+# A swap speeds its cell's own paths, so hold is judged again in both modes, against zero or
+# where the stage found it, and setup in this one against zero.
 set after [worst_slacks]
 puts $report "corner setup/hold after: [join $corners { }]: $after"
 close $report
 foreach {setup hold} $after corner $corners {
-  if {$hold < 0.0} {
+  if {$hold < [dict get $hold_floor $corner] - 0.05} {
     error "$pass hold at $corner is $hold ps after the swap"
   }
   if {$pass eq "func" && $setup < 0.0} {
