@@ -20,6 +20,8 @@ Release 1.2 was laid out and signed off in one clean clone with an empty build f
      - 65ea51c
      - The threshold-flavour stage's shift session stopped on a clock with two source pins (STA-2204).
 
+At 07:15 the top's threshold-flavour stage stopped: the post-route ECO had left one scan link at -6.3 ps of hold at FF, and the stage undid every setup swap because hold was already below zero, so setup stayed at -1.2 ps at SS. The stage now judges hold against where it found it and leaves such a miss to the top's hold session (commit 1815db0). The clone was brought to that commit and the rest was run by hand with the make recipes' own commands, since a new ``make signoff`` would first have run the partition's sign-off again: ``make sunny_rib-final`` (the partition's threshold stage ran again and gave the same database, so its fill, GDS and views stayed up to date), then the top's ``signoff run signoff/sunny_rib.toml -j 4 --record`` and ``make -k check-own OWN_SIGNOFF_sunny_rib=build/sunny_rib/no_signoff_extraction`` side by side, and ``make handoff``.
+
 The clone was brought forward to commit 5bbda78 at 05:42 for the partition's ``--release`` run, which needs the recorded figures in runs/signoff.csv. That commit adds only the record, so no stage ran again. The installed sign-off command was version 1.6d.
 
 Partition
@@ -49,3 +51,19 @@ Setup is 14.6 ps at SS (``fft_data[2]``) and hold 1.1 ps at FF (``u_ctl.prefix[8
    post-route ECO             -12.0           12.8            3.5   (shift FF 3.6)
    threshold swap              28.4           12.8            3.5   (flow's three-corner session)
    sign-off                    14.6            2.0            1.1
+
+Top
+---
+
+The top was laid out on the fourth partition's views.
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   tree (placement RC)          6.4           10.5            4.9
+   global route                 0.4           17.4           -0.6
+   detailed route               4.2            9.8           -8.9
+   post-route ECO              -1.2           14.0           -6.3   (shift FF -6.3)
+   threshold stage             21.0           15.2            0.8   (shift FF 0.8)
+
+The post-route ECO added 46 hold buffers in shift mode, and after their routing one scan link missed hold at FF in both modes (``u_factor_unit.g_divider[3].u_divider.partial[0][33]_reg/SI``, -6.3 ps) and ``llr_out_tready`` into ``u_llr_scaler.out_skid_valid_reg`` missed setup at SS by 1.2 ps. The threshold stage's setup pass swapped four hold buffers and an inverter to SLVT (21.0 ps), and its hold pass swapped the scan link's launching register, ``u_reg_block.core_rdata[15]_reg``, from LVT to RVT (0.8 ps at FF in both modes).
