@@ -414,24 +414,24 @@ The top's slacks come from the release 1.1 sign-off of the top (``build/signoff/
      - 950 / 60
      -
      - rx_clk
-     - 524.4 / 7.7
+     - 539.9 / 8.4
    * - ``fft_data``
      -
      - 620 / -25
      - core_clk
-     - 10.7 / 33.5
+     - 14.6 / 41.9
    * - ``stat_ready``, ``ctl_*``, ``core_rst_n``
      - 555 / 20
      -
      - core_clk
-     - 49.0 / 2.1
+     - 44.2 / 1.1
    * - ``stat_valid``, ``stat_data``, ``stat_dropped``
      -
      - 555 / -25
      - core_clk
-     - 142.3 / 33.0
+     - 85.4 / 39.4
 
-The partition's slacks come from its release 1.1 sign-off (``build/signoff/rib_blanker_eco/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
+The partition's slacks come from its sign-off in the release 1.2 run (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest control input hold is ``ctl_prefix[8]`` into ``u_ctl.prefix[8]_reg`` at FF. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
 
 Pin order
 ---------
@@ -470,11 +470,11 @@ The drop budget is 3% of the supply, 0.75% inside a partition and 2.25% at the t
      - limit
      - run
    * - partition
-     - 63.6 (43.8 in macros)
-     - 0.34% (2.4 mV)
-     - 0.30%
+     - 63.4 (43.8 in macros)
+     - 0.28% (2.0 mV)
+     - 0.27%
      - 0.75%
-     - release 1.1 sign-off, ``build/signoff/rib_blanker_eco/report.json``
+     - release 1.2 run, ``build/signoff/rib_blanker/report.json``
    * - top with partitions
      - 276.0
      - 1.93% (13.5 mV in ``u_blanker0``)
@@ -511,7 +511,7 @@ After any reset of a partition its link must send a marker before data is used. 
 Hold buffers
 ------------
 
-The limits are 8% of the cell area in the partition and 10% at the top. ``make check-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the hold cells that ``repair_timing``, the post-route ECO and the 1.1 ECO add. On ``build/eco/rib_blanker/final.odb`` it found 1,581 buffers, 2.25% of 7,170.3 um2, and passed.
+The limits are 8% of the cell area in the partition and 10% at the top. ``make check-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the hold cells that ``repair_timing`` and the post-route ECO add. On the release 1.2 run's partition (``build/rib_blanker/final.odb``) it found 827 buffers, 1.18% of 7,144.7 um2, and passed.
 
 .. list-table:: Partition, final database
    :header-rows: 1
@@ -522,52 +522,52 @@ The limits are 8% of the cell area in the partition and 10% at the top. ``make c
      - share of cell area
      - share of hold area
    * - scan links
-     - 400
-     - 40.8
-     - 0.57%
-     - 25.3%
+     - 410
+     - 41.8
+     - 0.59%
+     - 49.6%
    * - macro outputs
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - macro inputs
-     - 23
-     - 2.3
+     - 20
+     - 2.0
      - 0.03%
-     - 1.5%
+     - 2.4%
    * - ports
-     - 28
-     - 2.9
-     - 0.04%
-     - 1.8%
+     - 55
+     - 5.6
+     - 0.08%
+     - 6.7%
    * - resets
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - crossings
-     - 26
-     - 2.7
+     - 25
+     - 2.6
      - 0.04%
-     - 1.6%
+     - 3.0%
    * - register to register
-     - 1,104
-     - 112.7
-     - 1.57%
-     - 69.8%
+     - 317
+     - 32.4
+     - 0.45%
+     - 38.3%
    * - other
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - all
-     - 1,581
-     - 161.4
-     - 2.25%
+     - 827
+     - 84.4
+     - 1.18%
      - 100.0%
 
-The top's table comes from ``make check-hold-buffers`` on the top's final database, which release 1.1 keeps from 1.0. The partitions' pins, seen from the top, are a class of their own. The 1.0 record (runs/release_1_0.rst) gave 1,563 buffers, because the check then left out the 9 delay cells that ECO run 3 gave the register inputs behind the top's input ports.
+The top's table comes from ``make check-hold-buffers`` on the release run's top (``build/sunny_rib/final.odb``): 1,399 buffers, 2.13% of 6,696.9 um2. The partitions' pins, seen from the top, are a class of their own.
 
 .. list-table:: Top
    :header-rows: 1
@@ -578,54 +578,54 @@ The top's table comes from ``make check-hold-buffers`` on the top's final databa
      - of cell area
      - of hold area
    * - scan links
-     - 351
-     - 35.8
-     - 0.54%
-     - 22.4%
+     - 316
+     - 32.2
+     - 0.48%
+     - 22.6%
    * - macro outputs
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - macro inputs
-     - 139
-     - 14.2
-     - 0.21%
-     - 8.9%
+     - 131
+     - 13.4
+     - 0.20%
+     - 9.4%
    * - partition pins
-     - 342
-     - 34.9
-     - 0.52%
-     - 21.8%
+     - 249
+     - 25.4
+     - 0.38%
+     - 17.8%
    * - top ports
-     - 157
-     - 15.6
-     - 0.23%
-     - 9.7%
+     - 163
+     - 16.4
+     - 0.24%
+     - 11.5%
    * - resets
-     - 0
-     - 0.0
+     - 2
+     - 0.2
      - 0.00%
-     - 0.0%
+     - 0.1%
    * - crossings
-     - 64
-     - 6.5
-     - 0.10%
-     - 4.1%
+     - 69
+     - 7.0
+     - 0.11%
+     - 4.9%
    * - register to register
-     - 519
-     - 53.0
-     - 0.80%
-     - 33.1%
+     - 469
+     - 47.9
+     - 0.71%
+     - 33.6%
    * - other
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - all
-     - 1,572
-     - 160.0
-     - 2.40%
+     - 1,399
+     - 142.5
+     - 2.13%
      - 100.0%
 
 The first routed top (commit 9373f7e) had 7,215 hold buffers, 10.30% of its cell area: 3,104 of them on the rx inputs, whose budgets then counted from the ideal edge.
@@ -635,7 +635,7 @@ Estimates
 
 The kit's SRAM macros have a typical view only. The constraints derate the macros' cell delays by 10% both ways (0.90 early, 1.10 late) at every corner, and the power and drop analyses use their typical power with the additions above. The following figures rest on those models and are estimates:
 
-- every slack on a path that starts or ends at a macro, among them the partition's rx hold into the register file (7.7 ps at FF)
+- every slack on a path that starts or ends at a macro, among them the partition's rx hold into the register file (8.4 ps at FF)
 - the macro clock pin insertions, which set the least core_clk latency of the partition
 - the power and drop figures of both levels, of which the macros are most of the power
 - the top's timing through the partition views, which contain the partition's macro paths
