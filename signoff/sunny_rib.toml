@@ -57,6 +57,15 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "reset pins, each synchronised in its own clock domain"
 
+# The chains' last registers follow the stitching by placement, and this entry comes ahead of
+# the synchroniser entries because the top's last chain can end on one of their registers.
+[[crossing]]
+scheme = "other"
+from = ["u_blanker*.scan_out", "u_reg_block.port_state[0]_reg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chains' last registers drive scan outputs that carry nothing in func mode and are read only by the tester in shift mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_block.port_state*", "u_reg_block.ack_level*"]
@@ -84,13 +93,6 @@ from = ["scan_in"]
 to = ["u_blanker*.scan_in"]
 modes = ["func"]
 reason = "the scan inputs are held by the tester in func mode and only shift mode reads them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_blanker*.scan_out", "u_cfg_reset.u_sync.q_reg"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the chains' last registers drive scan outputs that carry nothing in func mode and are read only by the tester in shift mode"
 
 # POWER
 
