@@ -372,34 +372,34 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - 915 / 60
      -
      - rx_clkP at ``u_blanker<p>/rx_clk``
-     - 518.3 / 7.4
+     - 533.8 / 8.0
    * - ``fftP_data``
      -
      - 470 / -25
      - core_clk
-     - 37.9 / 47.8
+     - 47.8 / 67.8
    * - ``eq_*``
      - 420 / -25
      - 420 / -25
      - core_clk
-     - 7.9 (``eq_ready`` at SS) / 21.6
+     - 39.4 / 10.8
    * - ``llr_in_*``
      - 380 / 40
      - 380 / 40
      - core_clk
-     - 74.6 / 23.0
+     - 87.5 / 34.0
    * - ``llr_out_*``
      - 515 / -25
      - 515 / -25
      - core_clk
-     - 14.1 / 28.4
+     - 39.2 / 8.7
    * - ``cfg_*``
      - 4,500 / 500
      - 4,500 / 500
      - cfg_clk
-     - 4,852.5 / 451.5
+     - 4,820.9 / 437.4
 
-The top's slacks come from the release 1.1 sign-off of the top (``build/signoff/sunny_rib_eco/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the partition's 1.1 views (``build/eco/views``). ECO run 3 gave the register inputs that an input port reaches a delay cell each, because flat timing with the project's constraints counts the input budgets from a partition flop and read ``eq_ready``'s hold 6.6 ps worse than the views did (runs/known_risks.rst). The delay cell costs ``eq_ready`` setup, 7.9 ps at SS. Flat hold is now 1.9 ps at FF (``make check-flat-timing`` in the release 1.1 run). The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from the top's sign-off in the release 1.2 run (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the fourth partition layout's views. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1
