@@ -67,3 +67,21 @@ The top was laid out on the fourth partition's views.
    threshold stage             21.0           15.2            0.8   (shift FF 0.8)
 
 The post-route ECO added 46 hold buffers in shift mode, and after their routing one scan link missed hold at FF in both modes (``u_factor_unit.g_divider[3].u_divider.partial[0][33]_reg/SI``, -6.3 ps) and ``llr_out_tready`` into ``u_llr_scaler.out_skid_valid_reg`` missed setup at SS by 1.2 ps. The threshold stage's setup pass swapped four hold buffers and an inverter to SLVT (21.0 ps), and its hold pass swapped the scan link's launching register, ``u_reg_block.core_rdata[15]_reg``, from LVT to RVT (0.8 ps at FF in both modes).
+
+The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_cfg_reset.u_sync.q_reg``, which ended the top's last chain in the earlier layout. In this layout the chain ends on ``u_reg_block.port_state[0]_reg``, so the synchroniser entry for ``port_state`` found a path to ``scan_out[18]`` and the old name matched nothing. Commit a0cb603 names the new chain end and puts the entry ahead of the synchroniser entries, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases. In the failed run every check that had ended by this record passed: slack 36 of 36 (setup 39.2 ps at SS, hold 0.8 ps at FF in both modes), gatesim 24 of 24 on the synthesis and final netlists, lvs, equiv, grid, power, macros, corners and ir (1.93% on VDD). A whole new top sign-off run with the corrected entry was started at 08:10 beside it.
+
+Own checks
+----------
+
+``make -k check-own OWN_SIGNOFF_sunny_rib=build/sunny_rib/no_signoff_extraction`` ran on both levels' release databases.
+
+::
+
+   flat timing            setup WNS (ps)   hold WNS (ps)
+   SS func / shift          31.7 / 4549.8    15.2 / 15.2
+   TT func / shift         143.0 / 4724.5     8.1 / 8.1
+   FF func / shift         202.6 / 4808.5     0.8 / -1.3   FAIL (TNS -1.9 ps)
+
+The shift-mode miss is the receive FIFO's drop toggle into its core_clk synchroniser inside ``u_blanker0`` (``u_fifo.drop_toggle_reg`` through two hold buffers, an inverter and a buffer into ``u_fifo.u_drop_sync.meta_reg/D``). The partition alone times it at 3.6 ps in sign-off. In shift mode the synchroniser takes SI, not D, but the check times the D pin as the kit's cell does, so the miss stands in signoff/pending. Its mend would be a partition change, and so a new layout of both levels.
+
+The boundary section found no slew or load violation on 2,927 nets across the partition pins; the worst slew is 254.8 ps at SS against the kit's 320 ps. The clock trees pass at SS and FF (core_clk insertion at most 567.5 ps with 87.1 ps of skew, rx_clk at most 416.6 ps with 24.2 ps, at SS). Hold buffers take 1.18% of the partition's cell area (827 buffers) and 2.13% of the top's (1,399). The SLVT share is 20.12% and 22.74%. The macro paths pass at SS and FF at both levels, and the partition's four chains shift.
