@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow, and is signed off in the working checkout (runs/release_1_2_progress.rst). Its figures are given under Clocks and in the comparison of views with flat timing. The other sections still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power and drop of the partition, the top's port slacks, the hold buffers and the comparison of views with flat timing, and the earlier 1.2 layouts give the clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -165,7 +165,7 @@ The comparison of ``make handoff`` on the release 1.1 databases with the 1.1 vie
      - 0.8
      - -2.4
 
-On the release 1.2 databases (``make handoff`` in the working checkout, ``check/views_against_flat.txt``) the 1.2 views fail the comparison on three rows, the control bus hold at every corner. One pin reads 3.2 ps (SS), 7.0 ps (TT) and 7.1 ps (FF) better on the views than flat (``u_blanker0/ctl_threshold[2]`` and ``[3]``), while the group's worst hold is 42.2 ps on the views and 44.5 ps flat at FF. Every other row is within 1.3 ps on the optimistic side. Until the views' input hold margin is set again, the top's control bus hold must be taken from flat timing, where it passes.
+On the release 1.2 run's databases (``make handoff`` in the release clone, ``check/views_against_flat.txt``) the 1.2 views pass the comparison at every row of group, check and corner. The control bus reads at most 1.1 ps better on the views than flat for hold and 1.3 ps for setup, the statistics outputs 1.1 ps for hold, and no other row more than 0.8 ps. On the earlier 1.2 top layout two control pins had read up to 7.1 ps better for hold, because each carried 21 fF of wire and a far repeater at the pin, which the views hold as one lumped capacitance. The partition's placement now keeps a buffer beside every data input pin (runs/release_1_2_progress.rst, Partition pin buffers).
 
 On the 1.0 databases the 1.0 views failed the comparison at all 39 rows of group, check and corner. The 1.1 views pass at every row. The largest pessimism, 363 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.35 ps at FF, against 7.73 ps flat (sign-off on the 1.0 views and databases read 20.5 ps).
 
