@@ -84,4 +84,28 @@ Own checks
 
 The shift-mode miss is the receive FIFO's drop toggle into its core_clk synchroniser inside ``u_blanker0`` (``u_fifo.drop_toggle_reg`` through two hold buffers, an inverter and a buffer into ``u_fifo.u_drop_sync.meta_reg/D``). The partition alone times it at 3.6 ps in sign-off. In shift mode the synchroniser takes SI, not D, but the check times the D pin as the kit's cell does, so the miss stands in signoff/pending. Its mend would be a partition change, and so a new layout of both levels.
 
-The boundary section found no slew or load violation on 2,927 nets across the partition pins; the worst slew is 254.8 ps at SS against the kit's 320 ps. The clock trees pass at SS and FF (core_clk insertion at most 567.5 ps with 87.1 ps of skew, rx_clk at most 416.6 ps with 24.2 ps, at SS). Hold buffers take 1.18% of the partition's cell area (827 buffers) and 2.13% of the top's (1,399). The SLVT share is 20.12% and 22.74%. The macro paths pass at SS and FF at both levels, and the partition's four chains shift.
+The boundary section found no slew or load violation on 2,927 nets across the partition pins; the worst slew is 254.8 ps at SS against the kit's 320 ps. The clock trees pass at SS and FF (core_clk insertion at most 567.5 ps with 87.1 ps of skew, rx_clk at most 416.6 ps with 24.2 ps, at SS). Hold buffers take 1.18% of the partition's cell area (827 buffers) and 2.13% of the top's (1,399). The SLVT share is 20.12% and 22.74%. The macro paths pass at SS and FF at both levels, the partition's 4 chains and the top's 19 shift, and ``check-reset-x`` passes: of 5,414 samples none is unknown in reset or after release (37 before the resets act).
+
+Hand-off
+--------
+
+``make handoff`` ran in the clone once the top's sign-off extraction was written, beside the rest of that run, and every part passed (``build/signoff/status.handoff``): ``RESULT view_check.compare PASS``, ``RESULT view_flat_compare.compare.handoff PASS`` and ``RESULT sdc_slacks.compare PASS``. The views' comparison with flat timing, worst over the four copies and SS, TT and FF, in ps (positive where the views read better):
+
+::
+
+   group          dir  check   pins   most better   most worse
+   rx link        in   setup    520       0.3          0.1
+   rx link        in   hold     520      -0.1         -0.9
+   control bus    in   setup    208       1.3         -0.9
+   control bus    in   hold     208       1.1         -8.7
+   statistics     in   setup      4       0.0         -0.2
+   statistics     in   hold       4       0.1        -51.7
+   reset          in   setup      8       0.7       -329.7
+   reset          in   hold       4      -1.3         -5.3
+   scan           in   setup     16       0.4          0.0
+   fft words      out  setup    288       0.8         -5.2
+   fft words      out  hold     288       0.2         -4.8
+   statistics     out  setup    328      -0.2         -4.6
+   statistics     out  hold     328       1.1         -2.3
+
+The control bus hold, which read 3.2 to 7.1 ps better on the earlier layout's views, now reads at most 1.1 ps better, within the 2 ps allowed.
