@@ -211,6 +211,6 @@ Sign-off's record run on that database failed ``slack`` on one item: func setup 
 Not done
 --------
 
-- The release run from a clean checkout (``make -j 3 signoff RELEASE=1``), its record and tag.
-- ``check-reset-x`` and the hand-off's view-against-flat comparison fail, as above.
-- The integration notes give 1.2's figures only for the clocks.
+- The top's whole sign-off on the release layout with the corrected crossing entry (commit a0cb603): the run started at 08:10 had passed every check that had ended by the last commit of the session, and its verdict is not recorded. The top's ``--release`` run, the tag and the releases row depend on it.
+- Flat shift-mode hold at FF misses by 1.3 ps inside ``u_blanker0`` (runs/release_1_2.rst, Own checks), listed in signoff/pending.
+- The integration notes give the earlier layouts' clock figures and release 1.1's top power and drop.
