@@ -68,7 +68,7 @@ The top was laid out on the fourth partition's views.
 
 The post-route ECO added 46 hold buffers in shift mode, and after their routing one scan link missed hold at FF in both modes (``u_factor_unit.g_divider[3].u_divider.partial[0][33]_reg/SI``, -6.3 ps) and ``llr_out_tready`` into ``u_llr_scaler.out_skid_valid_reg`` missed setup at SS by 1.2 ps. The threshold stage's setup pass swapped four hold buffers and an inverter to SLVT (21.0 ps), and its hold pass swapped the scan link's launching register, ``u_reg_block.core_rdata[15]_reg``, from LVT to RVT (0.8 ps at FF in both modes).
 
-The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_cfg_reset.u_sync.q_reg``, which ended the top's last chain in the earlier layout. In this layout the chain ends on ``u_reg_block.port_state[0]_reg``, so the synchroniser entry for ``port_state`` found a path to ``scan_out[18]`` and the old name matched nothing. Commit a0cb603 names the new chain end and puts the entry ahead of the synchroniser entries, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases. In the failed run every check that had ended by this record passed: slack 36 of 36 (setup 39.2 ps at SS, hold 0.8 ps at FF in both modes), gatesim 24 of 24 on the synthesis and final netlists, lvs, equiv, grid, power, macros, corners and ir (1.93% on VDD). A whole new top sign-off run with the corrected entry was started at 08:10 beside it.
+The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_cfg_reset.u_sync.q_reg``, which ended the top's last chain in the earlier layout. In this layout the chain ends on ``u_reg_block.port_state[0]_reg``, so the synchroniser entry for ``port_state`` found a path to ``scan_out[18]`` and the old name matched nothing. Commit a0cb603 names the new chain end and puts the entry ahead of the synchroniser entries, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases. In the failed run every check that had ended by this record passed: slack 36 of 36 (setup 39.2 ps at SS, hold 0.8 ps at FF in both modes), gatesim 24 of 24 on the synthesis and final netlists, lvs, equiv, grid, power, macros, corners and ir (1.93% on VDD). By 08:54 the failed run had also passed clocks, constrained, exceptions, sdc, electrical, placement, routing and mutants (two survivors, 21 and 102 of runs/bench_mutants.rst), and drc, levels, goals and record had not ended. A whole new top sign-off run with the corrected entry (``--out build/signoff/sunny_rib_rerun``) was started at 08:10 beside it. By 08:54 it had passed lock, size, design, structure, equiv, crossings (8 of 8), coverage, bench, placement, gatesim, rtl, lvs, grid, parasitics, electrical, slack (36 of 36), corners, constrained, clocks, exceptions and sdc, and power, ir, macros, mutants, routing, drc, levels, goals and record had not ended. Its verdict, and the top's figures in runs/signoff.csv, are not recorded here.
 
 Own checks
 ----------
