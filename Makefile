@@ -244,10 +244,10 @@ bench-prior:
 	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 # POWER-UP BENCH
-# The sign-off bench inside tb/powerup/sunny_rib_tb_powerup.sv, which gives one partition's
-# receive FIFO a read pointer of 40 before the first reset. Sign-off's bench may not reach
-# into the design, so these runs stay outside BENCH_RUNS. Every run must pass, and a run
-# whose state did not hold until the first clock edges fails.
+# The sign-off bench inside tb/powerup/sunny_rib_tb_powerup.sv, which starts receive FIFOs
+# from set states before the first reset. Sign-off's bench may not reach into the design,
+# so these runs stay outside BENCH_RUNS. Every run must pass, and a run whose state did not
+# hold until the first clock edges fails.
 BENCH_POWERUP_DIR := build/bench_powerup
 POWERUP_RUNS := \
   "+case=powerup +powerup_partition=0" \
@@ -255,6 +255,23 @@ POWERUP_RUNS := \
   "+case=powerup +powerup_partition=2" \
   "+case=powerup +powerup_partition=3" \
   "+case=powerup +powerup_partition=0 +powerup_state=0"
+
+# Core and cfg resets alone, with rx_rst_n high from time 0 and the partition's rx reset
+# synchroniser at 1, so the FIFO's clear never runs.
+POWERUP_CORE_RUNS := \
+  "+case=powerup_core +powerup_core_alone +powerup_start=a +powerup_partition=0" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=a +powerup_partition=1" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=a +powerup_partition=2" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=a +powerup_partition=3" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=b +powerup_partition=0" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=b +powerup_partition=1" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=b +powerup_partition=2" \
+  "+case=powerup_core +powerup_core_alone +powerup_start=b +powerup_partition=3"
+
+# Random FIFO states on all four partitions, one seed a run.
+POWERUP_SEEDS := 1 2 3 4 5 6 7 8
+POWERUP_SEED_RUNS := $(foreach seed,$(POWERUP_SEEDS),"+case=powerup_core +powerup_core_alone +powerup_seed=$(seed)")
+POWERUP_NAME := sed 's/+case=//; s/+powerup_core_alone//; s/+powerup_start=//; s/+powerup_partition=/p/; s/+powerup_state=/s/; s/+powerup_seed=/seed/; s/  */_/g'
 
 # Arguments: top module, RTL folder, RTL files, output folder.
 define bench_build
@@ -268,18 +285,19 @@ endef
 
 bench-powerup: src
 	$(call bench_build,sunny_rib_tb_powerup,$(SRC)/rtl,$(RTL),$(BENCH_POWERUP_DIR))
-	@passed=0; failed=0; \
-	for run in $(POWERUP_RUNS); do \
-	  name=$$(echo "$$run" | sed 's/+case=//; s/+powerup_partition=/p/; s/+powerup_state=/s/; s/ /_/g'); \
+	@passed=0; failed=0; total_start=$$(date +%s); \
+	for run in $(POWERUP_RUNS) $(POWERUP_CORE_RUNS) $(POWERUP_SEED_RUNS); do \
+	  name=$$(echo "$$run" | $(POWERUP_NAME)); \
+	  start=$$(date +%s); \
 	  timeout 10m $(BENCH_POWERUP_DIR)/obj/Vsunny_rib_tb_powerup $$run +period_ns=0.941 > $(BENCH_POWERUP_DIR)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_POWERUP_DIR)/$$name.log \
 	     && ! grep -q "^BENCH FAIL" $(BENCH_POWERUP_DIR)/$$name.log; then \
-	    printf '%-28s pass\n' "$$name"; passed=$$((passed + 1)); \
+	    printf '%-28s pass %4d s\n' "$$name" "$$(( $$(date +%s) - start ))"; passed=$$((passed + 1)); \
 	  else \
-	    printf '%-28s FAIL: %s\n' "$$name" "$$(grep -m 1 -E '^(MISMATCH|BENCH FAIL)' $(BENCH_POWERUP_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	    printf '%-28s FAIL %4d s: %s\n' "$$name" "$$(( $$(date +%s) - start ))" "$$(grep -m 1 -E '^(MISMATCH|BENCH FAIL)' $(BENCH_POWERUP_DIR)/$$name.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "bench-powerup: $$passed passed, $$failed failed"; \
+	echo "bench-powerup: $$passed passed, $$failed failed in $$(( $$(date +%s) - total_start )) s"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # RELEASE 1.2 BENCH BEFORE THE LAST MENDS
@@ -319,6 +337,52 @@ bench-b3fbcf1:
 	  done; \
 	done; \
 	echo "bench-b3fbcf1: $$caught of $$((caught + missed + broken)) runs fail on $(BENCH_B3_COMMIT)"; \
+	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
+# POWER-UP BENCH BEFORE THE CORE RESET MEND
+# The core reset alone runs of states a and b against the RTL of BENCH_1E_COMMIT (rtl/ and
+# patches/), whose receive FIFO reads from its power-up pointers after a core reset. Every
+# such run must fail, and the target prints the first failing check of each. The seed runs
+# are listed for information only. A run whose case files cannot be read, whose power-up
+# state did not hold or which ends without a verdict has tested nothing and fails the target.
+BENCH_1E_DIR := build/bench_1eec39d
+BENCH_1E_COMMIT := 1eec39d
+
+.PHONY: bench-1eec39d
+bench-1eec39d:
+	@rm -rf $(BENCH_1E_DIR)/rtl $(BENCH_1E_DIR)/patches
+	@mkdir -p $(BENCH_1E_DIR)
+	git archive $(BENCH_1E_COMMIT) rtl patches | tar -x -C $(BENCH_1E_DIR)
+	@for patch in $(BENCH_1E_DIR)/patches/*.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BENCH_1E_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(call bench_build,sunny_rib_tb_powerup,$(BENCH_1E_DIR)/rtl,$(BENCH_1E_DIR)/rtl/*.sv,$(BENCH_1E_DIR))
+	@required_runs=0; caught=0; missed=0; broken=0; seeds_failed=0; \
+	for run in $(POWERUP_CORE_RUNS) $(POWERUP_SEED_RUNS); do \
+	  name=$$(echo "$$run" | $(POWERUP_NAME)); \
+	  required=yes; case "$$run" in *powerup_seed=*) required=no;; esac; \
+	  [ $$required = no ] || required_runs=$$((required_runs + 1)); \
+	  start=$$(date +%s); \
+	  timeout 10m $(BENCH_1E_DIR)/obj/Vsunny_rib_tb_powerup $$run +period_ns=0.941 > $(BENCH_1E_DIR)/$$name.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  first=$$(grep -m 1 -E "^(MISMATCH|BENCH FAIL)" $(BENCH_1E_DIR)/$$name.log); \
+	  if grep -q -E "case files unusable|deposit not held" $(BENCH_1E_DIR)/$$name.log \
+	     || ! grep -q -E "^BENCH (PASS|FAIL)" $(BENCH_1E_DIR)/$$name.log; then \
+	    printf '%-28s NOT RUN %4d s: %s\n' "$$name" "$$seconds" "$${first:-exit $$status, no verdict}"; broken=$$((broken + 1)); \
+	  elif [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_1E_DIR)/$$name.log \
+	     && ! grep -q "^BENCH FAIL" $(BENCH_1E_DIR)/$$name.log; then \
+	    if [ $$required = yes ]; then \
+	      printf '%-28s PASSES on $(BENCH_1E_COMMIT) %4d s\n' "$$name" "$$seconds"; missed=$$((missed + 1)); \
+	    else \
+	      printf '%-28s passes %4d s (information)\n' "$$name" "$$seconds"; \
+	    fi; \
+	  elif [ $$required = yes ]; then \
+	    printf '%-28s fails %4d s: %s\n' "$$name" "$$seconds" "$$first"; caught=$$((caught + 1)); \
+	  else \
+	    printf '%-28s fails %4d s (information): %s\n' "$$name" "$$seconds" "$$first"; seeds_failed=$$((seeds_failed + 1)); \
+	  fi; \
+	done; \
+	echo "bench-1eec39d: $$caught of $$required_runs required runs and $$seeds_failed of $(words $(POWERUP_SEEDS)) seed runs fail on $(BENCH_1E_COMMIT), $$broken not run"; \
 	[ $$missed -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 clean-flow:

@@ -1789,6 +1789,44 @@ def check_powerup(case):
           f"partition is its first marker's pair 0")
 
 
+# sunny_rib_tb_powerup runs this case with the core and cfg resets alone, so the first
+# marker comes soon after time 0 and every later rx_clk cycle carries a word.
+POWERUP_CORE_SYMBOLS = 5
+POWERUP_CORE_LEAD = 5           # rx_clk cycles before the first marker
+
+
+def case_powerup_core():
+    rng = np.random.default_rng(38)
+    lengths = [int(n) for n in rng.integers(320, 421, POWERUP_CORE_SYMBOLS)]
+    scene, m = short_scene(138, lengths)
+    scene.pulse(m[2] + 90, 40)
+    plans = [LinkPlan(scene, p, m, lead=POWERUP_CORE_LEAD, phase_fs=450000 + 300000 * p)
+             for p in range(rm.PARTITIONS)]
+    case = Case("powerup_core", scene, plans, FLAG_RANDOM)
+    case.write(20, rm.FLOOR, SETTLE_256)
+    case.closing(COUNTERS + [("r", rm.RXDROP + p) for p in range(rm.PARTITIONS)])
+    return case
+
+
+def check_powerup_core(case):
+    """Each partition starts with pair 0 of its first marker, and no RXDROP counts."""
+    model = case.model
+    times = []
+    for p, plan in enumerate(case.plans):
+        first = next(k for k, (valid, mark, _) in enumerate(plan.lines) if valid and mark)
+        line, _, word = model.fft[p][0]
+        if line != first or not word >> 69 & 1 or word >> 64 & 0x7:
+            raise AssertionError(f"powerup_core: partition {p} starts with FFT word {word:018x} "
+                                 f"of line {line}, not pair 0 of its first marker (line {first})")
+        times.append(plan.link().time(first))
+    for time, addr in case.reads:
+        if rm.RXDROP <= addr < rm.RXDROP + rm.PARTITIONS and model.read(addr, time) != 0:
+            raise AssertionError(f"powerup_core: RXDROP{addr - rm.RXDROP} reads "
+                                 f"{model.read(addr, time)} at {time} ns")
+    print(f"powerup_core: first markers sent at {', '.join(f'{t:.1f}' for t in times)} ns, "
+          f"{len(model.stored())} symbols stored, every RXDROP reads 0")
+
+
 BUILDERS = {
     "workload": (case_workload, workload_beats),
     "saturation": (case_saturation, None),
@@ -1825,6 +1863,7 @@ REPAIR_BUILDERS = {
     "lead_reset_aligned": (case_lead_reset_aligned, None),
     "early_tlast": (case_early_tlast, early_tlast_beats),
     "powerup": (case_powerup, None),
+    "powerup_core": (case_powerup_core, None),
 }
 
 CHECKS = {
@@ -1839,6 +1878,7 @@ CHECKS = {
     "lead_reset": check_lead_reset,
     "lead_reset_aligned": check_lead_reset_aligned,
     "powerup": check_powerup,
+    "powerup_core": check_powerup_core,
     "uplink": check_uplink,
     "thresholds": check_thresholds,
     "rewrites": check_rewrites,
