@@ -91,8 +91,8 @@ Limits, errors and mode changes
    * - R7
      - An rx reset alone, with both pointers at 43, changes five Gray bits at once. The core side then reads 85 or 20 stale words, old markers among them.
      - serious
-     - A link reset clears both pointers through a handshake that runs from any state and completes while the reset is held. A core reset leaves the rx side running, and the core side discards entries up to the next marker.
-     - ``reset_rx``, ``reset_core``, ``reset_all``, and ``restart_rx``, ``restart_core`` and ``restart_both`` (a marker at each rx_clk edge from the first after the reset ends); ``powerup`` under ``make bench-powerup`` (a FIFO that starts with its read pointer at 40), on the RTL only, and ``make check-reset-x`` (every register unknown at start)
+     - A link reset clears both pointers through a handshake that runs from any state and completes while the reset is held. A core reset leaves the rx side running. During it the core side takes the write pointer that it sees as its read pointer, and after it discards entries up to the next marker.
+     - ``reset_rx``, ``reset_core``, ``reset_all``, and ``restart_rx``, ``restart_core`` and ``restart_both`` (a marker at each rx_clk edge from the first after the reset ends); ``powerup`` and ``powerup_core`` under ``make bench-powerup`` (FIFOs that start from set and random pointer states, the second with the core and cfg resets alone), on the RTL only, and ``make check-reset-x`` (every register unknown at start)
      - passes
    * - R8
      - A frame cut after two words shifts the eight-deep state chains, so antenna 0 uses antenna 8's state and bank until core reset.

@@ -156,7 +156,7 @@ The pipeline runs south to north.
    * - module
      - function
    * - ``rib_rx_fifo``
-     - 64 entries of 128 bits in two ``fakeregfile_64x64`` (through ``rib_regfile_64x64``), written on rx_clk and read on core_clk. Gray pointers and two-flop synchronisers. Marker and fill bits travel as side-band flops that share the pointers. The rx side synchronises ``rx_rst_n``, waits for the first marker, then writes one entry every rx_clk cycle: the word, or a fill entry when ``rx_valid`` is low. A link reset clears both pointers through a handshake that completes while the reset is held. During a core reset the core side reads and discards every entry, and after it discards entries up to the next marker.
+     - 64 entries of 128 bits in two ``fakeregfile_64x64`` (through ``rib_regfile_64x64``), written on rx_clk and read on core_clk. Gray pointers and two-flop synchronisers. Marker and fill bits travel as side-band flops that share the pointers. The rx side synchronises ``rx_rst_n``, waits for the first marker, then writes one entry every rx_clk cycle: the word, or a fill entry when ``rx_valid`` is low. A link reset clears both pointers through a handshake that completes while the reset is held. During a core reset the core side reads nothing and takes the write pointer that it sees as its read pointer, so every entry held or written before is discarded, and after the reset it discards entries up to the next marker.
    * - ``rib_frame_align``
      - Reads one entry every two cycles and unpacks it into two pairs. It counts word positions, fills the rest of a frame cut by a link reset or an early marker with fill pairs, and marks the first pair after a restart.
    * - ``rib_power``
