@@ -469,6 +469,22 @@ foreach entry $rx_pins {
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 3.0}]]
   raise_mean $port [get_pins ${port}_buffer/A] $location [list sink_insertion $partition/rx_clk $port SS] \
     [expr {[sink_insertion $partition/core_clk core_clk SS] + $rx_pin_offset}] $rx_delay_buffer
+
+  # The gap moves with the corner by more than one delay step (26 to 32 ps from SS to FF on
+  # the fifth partition layout), so the nearest step at SS can leave FF outside the window.
+  # A pin whose FF gap is outside takes one more step, which moves SS about twice as far as
+  # FF, and the check below judges both corners.
+  for {set extra 0} {$extra < 2} {incr extra} {
+    set gap_ff [expr {[sink_insertion $partition/core_clk core_clk FF] - [sink_insertion $partition/rx_clk $port FF]}]
+    if {$gap_ff <= [tcl::mathfunc::max $shift_pin_window 20.0]} {
+      break
+    }
+    incr delay_count
+    insert_buffer -load_pins [get_pins ${port}_buffer/A] -buffer_cell $rx_delay_buffer -location $location \
+      -buffer_name ${port}_delay_$delay_count -net_name ${port}_delay
+    estimate_parasitics -placement
+    puts [format "%s: FF gap %.1f ps, one more delay step" $port $gap_ff]
+  }
 }
 
 # SHIFT MODE BALANCE
