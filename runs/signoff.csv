@@ -5,19 +5,19 @@ rib_blanker,bench_factor_latency_cycles,568
 rib_blanker,bench_llr_latency_cycles,5
 rib_blanker,bench_llr_per_cycle,16
 rib_blanker,bench_samples_per_cycle,2
-rib_blanker,cell_area_um2,7144.71
+rib_blanker,cell_area_um2,7249.95
 rib_blanker,core_area_um2,19889.5
 rib_blanker,die_area_um2,21177.2
 rib_blanker,excepted_endpoints,90
 rib_blanker,exceptions,15
-rib_blanker,hold_slack_ns,0.001081
+rib_blanker,hold_slack_ns,0.002541
 rib_blanker,max_delays_ns,2.9755
 rib_blanker,period_ns,0.941
-rib_blanker,power_mw,63.391
-rib_blanker,setup_slack_ns,0.014573
-rib_blanker,synth_cells,45830
-rib_blanker,timed_endpoints,37402
-rib_blanker,wire_length_um,272737
+rib_blanker,power_mw,63.4901
+rib_blanker,setup_slack_ns,0.007835
+rib_blanker,synth_cells,45868
+rib_blanker,timed_endpoints,37406
+rib_blanker,wire_length_um,277474
 rib_blanker_eco,bench_delay_max_samples,257.291
 rib_blanker_eco,bench_delay_min_samples,257.059
 rib_blanker_eco,bench_factor_latency_cycles,568
