@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power and drop of the partition, the top's port slacks, the hold buffers and the comparison of views with flat timing, and the earlier 1.2 layouts give the clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the top's port slacks and hold buffers and the comparison of views with flat timing, and the earlier 1.2 layouts give the clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -165,7 +165,7 @@ The comparison of ``make handoff`` on the release 1.1 databases with the 1.1 vie
      - 0.8
      - -2.4
 
-On the release 1.2 run's databases (``make handoff`` in the release clone, ``check/views_against_flat.txt``) the 1.2 views pass the comparison at every row of group, check and corner. The control bus reads at most 1.1 ps better on the views than flat for hold and 1.3 ps for setup, the statistics outputs 1.1 ps for hold, and no other row more than 0.8 ps. On the earlier 1.2 top layout two control pins had read up to 7.1 ps better for hold, because each carried 21 fF of wire and a far repeater at the pin, which the views hold as one lumped capacitance. The partition's placement now keeps a buffer beside every data input pin (runs/release_1_2_progress.rst, Partition pin buffers).
+On the first release 1.2 run's databases (``make handoff`` in its clone, ``check/views_against_flat.txt``) the 1.2 views pass the comparison at every row of group, check and corner. The control bus reads at most 1.1 ps better on the views than flat for hold and 1.3 ps for setup, the statistics outputs 1.1 ps for hold, and no other row more than 0.8 ps. On the earlier 1.2 top layout two control pins had read up to 7.1 ps better for hold, because each carried 21 fF of wire and a far repeater at the pin, which the views hold as one lumped capacitance. The partition's placement now keeps a buffer beside every data input pin (runs/release_1_2_progress.rst, Partition pin buffers).
 
 On the 1.0 databases the 1.0 views failed the comparison at all 39 rows of group, check and corner. The 1.1 views pass at every row. The largest pessimism, 363 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.35 ps at FF, against 7.73 ps flat (sign-off on the 1.0 views and databases read 20.5 ps).
 
@@ -399,7 +399,7 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - cfg_clk
      - 4,820.9 / 437.4
 
-The top's slacks come from the top's sign-off in the release 1.2 run (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the fourth partition layout's views. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from the top's sign-off in the first release 1.2 run (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the fourth partition layout's views. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -414,24 +414,24 @@ The top's slacks come from the top's sign-off in the release 1.2 run (``build/si
      - 950 / 60
      -
      - rx_clk
-     - 539.9 / 8.4
+     - 412.1 / 8.9
    * - ``fft_data``
      -
      - 620 / -25
      - core_clk
-     - 14.6 / 41.9
+     - 19.1 / 30.7
    * - ``stat_ready``, ``ctl_*``, ``core_rst_n``
      - 555 / 20
      -
      - core_clk
-     - 44.2 / 1.1
+     - 28.1 / 10.3
    * - ``stat_valid``, ``stat_data``, ``stat_dropped``
      -
      - 555 / -25
      - core_clk
-     - 85.4 / 39.4
+     - 90.9 / 30.1
 
-The partition's slacks come from its sign-off in the release 1.2 run (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest control input hold is ``ctl_prefix[8]`` into ``u_ctl.prefix[8]_reg`` at FF. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
+The partition's slacks come from its sign-off in the release 1.2 run (``build/signoff/rib_blanker/timing/func/<corner>/sta.tsv``), worst over the three corners. The tightest control input hold is ``ctl_threshold[0]`` into ``u_ctl.threshold[0]_reg`` at FF, and the tightest rx setup ends on a side-band register of the receive FIFO. The tightest hold on the rx inputs ends on a register-file data pin (``u_fifo.u_high``). The resets and the scan ports have no budget in func mode. Each reset is bounded to one period of its clock with no hold check, and the scan inputs get one core period.
 
 Pin order
 ---------
@@ -470,8 +470,8 @@ The drop budget is 3% of the supply, 0.75% inside a partition and 2.25% at the t
      - limit
      - run
    * - partition
-     - 63.4 (43.8 in macros)
-     - 0.28% (2.0 mV)
+     - 63.5 (43.8 in macros)
+     - 0.39% (2.7 mV)
      - 0.27%
      - 0.75%
      - release 1.2 run, ``build/signoff/rib_blanker/report.json``
@@ -511,7 +511,7 @@ After any reset of a partition its link must send a marker before data is used. 
 Hold buffers
 ------------
 
-The limits are 8% of the cell area in the partition and 10% at the top. ``make check-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the hold cells that ``repair_timing`` and the post-route ECO add. On the release 1.2 run's partition (``build/rib_blanker/final.odb``) it found 827 buffers, 1.18% of 7,144.7 um2, and passed.
+The limits are 8% of the cell area in the partition and 10% at the top. ``make check-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the hold cells that ``repair_timing`` and the post-route ECO add. On the release 1.2 run's partition (``build/rib_blanker/final.odb``) it found 1,754 buffers, 2.47% of 7,249.9 um2, and passed.
 
 .. list-table:: Partition, final database
    :header-rows: 1
@@ -522,52 +522,52 @@ The limits are 8% of the cell area in the partition and 10% at the top. ``make c
      - share of cell area
      - share of hold area
    * - scan links
-     - 410
-     - 41.8
-     - 0.59%
-     - 49.6%
+     - 427
+     - 43.6
+     - 0.60%
+     - 24.3%
    * - macro outputs
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - macro inputs
-     - 20
-     - 2.0
-     - 0.03%
-     - 2.4%
+     - 9
+     - 0.9
+     - 0.01%
+     - 0.5%
    * - ports
-     - 55
-     - 5.6
-     - 0.08%
-     - 6.7%
+     - 84
+     - 8.6
+     - 0.12%
+     - 4.8%
    * - resets
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - crossings
-     - 25
-     - 2.6
-     - 0.04%
-     - 3.0%
+     - 23
+     - 2.3
+     - 0.03%
+     - 1.3%
    * - register to register
-     - 317
-     - 32.4
-     - 0.45%
-     - 38.3%
+     - 1,211
+     - 123.6
+     - 1.70%
+     - 69.0%
    * - other
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - all
-     - 827
-     - 84.4
-     - 1.18%
+     - 1,754
+     - 179.0
+     - 2.47%
      - 100.0%
 
-The top's table comes from ``make check-hold-buffers`` on the release run's top (``build/sunny_rib/final.odb``): 1,399 buffers, 2.13% of 6,696.9 um2. The partitions' pins, seen from the top, are a class of their own.
+The top's table comes from ``make check-hold-buffers`` on the first release run's top (``build/sunny_rib/final.odb``): 1,399 buffers, 2.13% of 6,696.9 um2. The partitions' pins, seen from the top, are a class of their own.
 
 .. list-table:: Top
    :header-rows: 1

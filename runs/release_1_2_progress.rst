@@ -193,7 +193,7 @@ The two control pins that failed the views' comparison, ``ctl_threshold[2]`` and
 Fourth partition layout
 -----------------------
 
-The partition was laid out again from synthesis with the mended receive FIFO and the pin buffers, in the release run's clean checkout (runs/release_1_2.rst). Placement restored one pin buffer (``ctl_threshold[1]``) and found 184 pins already buffered. ``ctl_threshold[2]`` and ``[3]`` kept their own input buffers in this placement.
+The partition was laid out again from synthesis with the mended receive FIFO and the pin buffers, in the release run's clean checkout (runs/release_1_2_first_run.rst). Placement restored one pin buffer (``ctl_threshold[1]``) and found 184 pins already buffered. ``ctl_threshold[2]`` and ``[3]`` kept their own input buffers in this placement.
 
 ::
 
@@ -208,9 +208,18 @@ The setup miss after routing is the output budget of ``fft_data[4]``, from ``u_o
 
 Sign-off's record run on that database failed ``slack`` on one item: func setup at SS was -0.08 ps on ``fft_data[4]``, where the threshold stage had read 15.7 ps. An SS-only session that reads the flow's extraction before the constraints, as sign-off does, read -0.1 ps on the same path. The port budgets count from the register nearest the clock's mean arrival (``at_mean_arrival``), and with SS, TT and FF loaded in one session that register is picked over all three corners, while sign-off picks it per corner. The two picks differ by 16 ps of arrival at SS here. The threshold stage now holds paths to and from data ports to 20 ps (flow/vt_swap.tcl, commits 79b62ef and 65ea51c, the second because the shift session found two source pins on a clock). On the same ECO database it swapped five cells instead of three, two more inverters on the ``fft_data`` path, and the SS-only session then read 14.6 ps worst setup (``fft_data[2]``) and 21.5 ps on ``fft_data[4]``. The release run was stopped, the clone brought to commit 79b62ef, and ``make -j 3 signoff RECORD=1`` started again: only the partition's threshold stage and what follows it ran again.
 
+Receive FIFO after a power-up with the core reset alone
+-------------------------------------------------------
+
+The receive FIFO of commit 1eec39d still kept a power-up fault that the link reset's clear had hidden in every earlier power-up run, because those runs held all resets together. A core reset acted only on the core side's seeking state, its output valid, the discard of what it read and the drop count. ``read_pointer``, ``read_gray`` and ``started`` changed only on a clear or a read, and only a link reset runs the clear. After a core reset alone the core side therefore read from its power-up read pointer up to the synchronised power-up write pointer. With the read pointer at 40 and the write side at 0, it discarded the never-written entries 40 to 63 after the link's first marker had been written at entry 0, took the marker with its read pointer 64 ahead in the 7-bit count, and when it had read every word the rx side took the FIFO as full, dropped a word, counted it in ``RXDROP`` and hunted for the next marker, while the core side read 63 more entries, old and never written. The first marker's pair 0 never reached the FFT. A write pointer of 76 with its Gray code at 119 failed another way, with a never-written entry's side-band kind taken as the first marker.
+
+Commit 96ce094 mends it in patches/. While the core side is in reset it reads nothing and takes the write pointer that it sees, decoded from the synchronised Gray code, as its read pointer and Gray code, and sets ``started``. The rx side sets its Gray pointer from its binary one whenever the core reset is in effect there and it does not write, so the two agree when the reset ends. The rx side keeps running, so a marker from the first rx_clk cycle after the reset ends is still written and taken, as ``restart_core`` requires. The read pointer's Gray code steps by several bits only while the core side is in reset, when every entry is being discarded.
+
+``powerup_core`` (commit c12325e) holds the core and cfg resets alone for the first 150 ns, forces every ``rx_rst_n`` high from time 0 and starts the chosen FIFO's rx reset synchroniser at 1, so the clear never runs. ``make bench-powerup`` runs it from two set states on each partition (read pointer 40 with the write side at 0, and write pointer 76 with its Gray code at 119) and from eight seeds that draw the state of all four FIFOs, ``rx_state``, pointers, Gray codes, ``started`` and side-band entries included. All 21 power-up runs pass on the mended RTL. ``make bench-1eec39d`` runs the eight set-state runs on the RTL of commit 1eec39d, where each fails (tests/cases/README.rst gives the first failing checks), and the eight seeds fail there too. ``make bench`` passes 12 of 12, ``make check-reset-x`` passes with no unknown sample in reset or after release, and ``make lint`` reports only the clock-gate model's LATCH warnings. Sign-off's RTL checks on the mended RTL kept the mutant survivors of the first release run at both levels.
+
 Not done
 --------
 
 - The top's whole sign-off on the release layout with the corrected crossing entry (commit a0cb603): the run started at 08:10 had passed every check that had ended by the last commit of the session, and its verdict is not recorded. The top's ``--release`` run, the tag and the releases row depend on it.
-- Flat shift-mode hold at FF misses by 1.3 ps inside ``u_blanker0`` (runs/release_1_2.rst, Own checks), listed in signoff/pending.
+- Flat shift-mode hold at FF misses by 1.3 ps inside ``u_blanker0`` (runs/release_1_2_first_run.rst, Own checks), listed in signoff/pending.
 - The integration notes give the earlier layouts' clock figures and release 1.1's top power and drop.
