@@ -17,7 +17,7 @@ Release 1.2 was laid out and signed off from synthesis in one clean clone with a
 Partition
 ---------
 
-``signoff run signoff/rib_blanker.toml -j 4 --record`` in ``make signoff`` gave SIGNOFF PASS with 28 checks passed. Frozen, antenna, rebuilt, levels and faults do not apply, and record does not apply because the run wrote the figures (commit a393d18).
+``signoff run signoff/rib_blanker.toml -j 4 --record`` in ``make signoff`` gave SIGNOFF PASS with 28 checks passed. Frozen, antenna, rebuilt, levels and faults do not apply, and record does not apply because the run wrote the figures (commit a393d18). ``signoff run signoff/rib_blanker.toml -j 4 --release`` then ran by hand in the clone at that commit, beside the top's routing, and gave SIGNOFF PASS with 29 checks, ``record`` included (21 of 21 figures as recorded).
 
 Setup is 7.8 ps at SS and hold 2.5 ps at FF, both in func mode, and slack passes all 36 items. Shift hold is also 2.5 ps at FF. The cell area is 7,249.9 um2 and the wire 277,474 um. Power is 63.49 mW, of which 43.8 mW is in the macros. The IR drop is 0.39% on VDD and 0.27% on VSS, and clock slew is 44.7 ps at TT. ``gatesim`` passed all 24 items on the synthesis and final netlists. Mutants: 27 of 30 and 19 of 20, with survivors 7, 17, 19 and 103 of runs/bench_mutants.rst, as in the first release run. Placement put two pin buffers back and kept 183. The threshold stage swapped five cells to SLVT, four hold buffers and one pin buffer, on paths to and from the ports.
 
