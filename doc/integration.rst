@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the top's port slacks and hold buffers and the comparison of views with flat timing, and the earlier 1.2 layouts give the clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's hold buffers and flat clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the top's port slacks and the comparison of views with flat timing, and the earlier 1.2 layouts give the partition's clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -241,7 +241,7 @@ At the partition's tree stage (``build/rib_blanker/reports/cts_clocks.txt``, pla
 Top
 ~~~
 
-The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and parasitics (``make check-clocks`` on the release 1.2 databases); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
+The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and ``rx_clk0`` to ``rx_clk3`` on the south edge, each straight under its partition's pin. Figures are flat, with both levels' final netlists and parasitics (``make check-clocks`` on the release run's databases); least is most less skew. ``cfg_clk`` has no flat target; its registers follow the top's core_clk registers.
 
 .. list-table::
    :header-rows: 1
@@ -254,48 +254,48 @@ The top has six clock ports: ``core_clk`` and ``cfg_clk`` on the north edge, and
      - source
    * - ``core_clk``
      - SS
-     - 496.0
-     - top 548.0, partitions 542.5 to 551.0
-     - 577.8
+     - 478.6
+     - top 512.9, partitions 512.2 to 527.0
+     - 562.4
      - ``check-clocks``
    * - ``core_clk``
      - TT
      - not measured flat
      - top 422.3 (port registers)
      - not measured flat
-     - sign-off ``clocks``
+     - sign-off ``clocks``, earlier top layout
    * - ``core_clk``
      - FF
-     - 315.7
-     - top 353.1, partitions 343.2 to 351.2
-     - 378.6
+     - 310.5
+     - top 331.7, partitions 334.3 to 349.9
+     - 384.6
      - ``check-clocks``
    * - ``rx_clk0-3``
      - SS
-     - 402.4 to 403.3
-     - 417.7 to 418.7
-     - 424.1 to 425.0
+     - 423.8 to 424.1
+     - 447.7 to 448.0
+     - 450.9 to 451.2
      - ``check-clocks``
    * - ``rx_clk0-3``
      - FF
-     - 238.3 to 238.8
-     - 246.1 to 246.6
-     - 251.2 to 251.7
+     - 248.8 to 248.9
+     - 264.0 to 264.2
+     - 267.1 to 267.2
      - ``check-clocks``
    * - ``cfg_clk``
      - SS
-     - 568.0
-     - 578.3
-     - 587.8
+     - 530.8
+     - 538.5
+     - 546.3
      - ``check-clocks``
    * - ``cfg_clk``
      - FF
-     - 360.8
-     - 367.9
-     - 377.3
+     - 337.2
+     - 342.5
+     - 350.5
      - ``check-clocks``
 
-Flat core_clk skew is 81.8 ps at SS and 62.9 ps at FF (at most 100 ps), and rx_clk skew 21.7 ps at SS (at most 80 ps). The port registers lie within 16.5 ps of their level's mean at SS and 16.9 ps at FF (plan 35 ps). The top's registers now stand among the partitions' flops, 3 ps before the latest copy's mean at SS and 2 ps after it at FF.
+Flat core_clk skew is 83.8 ps at SS and 74.1 ps at FF (at most 100 ps), and rx_clk skew 27.1 ps at SS (at most 80 ps). The port registers lie within 23.3 ps of their level's mean at SS and 34.6 ps at FF (plan 35 ps). At SS the partitions' flops stand from 0.7 ps before to 14.1 ps after the top's registers, and at FF from 2.6 to 18.2 ps after them. The partitions' rx flops sit 28 ps after the senders' 420 ps at SS, because every ``rx_clk`` pin took one more delay step at the tree stage to hold the shift window at FF (runs/release_1_2.rst, Top). The rx input budgets count from those flops' mean, so the margin that the senders see follows them.
 
 Shift mode
 ----------
@@ -567,7 +567,7 @@ The limits are 8% of the cell area in the partition and 10% at the top. ``make c
      - 2.47%
      - 100.0%
 
-The top's table comes from ``make check-hold-buffers`` on the first release run's top (``build/sunny_rib/final.odb``): 1,399 buffers, 2.13% of 6,696.9 um2. The partitions' pins, seen from the top, are a class of their own.
+The top's table comes from ``make check-hold-buffers`` on the release run's top (``build/sunny_rib/final.odb``): 1,884 buffers, 2.84% of 6,756.5 um2. The partitions' pins, seen from the top, are a class of their own.
 
 .. list-table:: Top
    :header-rows: 1
@@ -575,57 +575,57 @@ The top's table comes from ``make check-hold-buffers`` on the first release run'
    * - class
      - buffers
      - area (um2)
-     - of cell area
-     - of hold area
+     - share of cell area
+     - share of hold area
    * - scan links
-     - 316
-     - 32.2
-     - 0.48%
-     - 22.6%
+     - 344
+     - 35.1
+     - 0.52%
+     - 18.3%
    * - macro outputs
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - macro inputs
-     - 131
-     - 13.4
-     - 0.20%
-     - 9.4%
+     - 154
+     - 15.7
+     - 0.23%
+     - 8.2%
    * - partition pins
-     - 249
-     - 25.4
-     - 0.38%
-     - 17.8%
-   * - top ports
-     - 163
-     - 16.4
-     - 0.24%
-     - 11.5%
+     - 582
+     - 59.4
+     - 0.88%
+     - 31.0%
+   * - ports
+     - 157
+     - 15.4
+     - 0.23%
+     - 8.0%
    * - resets
-     - 2
-     - 0.2
+     - 1
+     - 0.1
      - 0.00%
      - 0.1%
    * - crossings
-     - 69
-     - 7.0
+     - 72
+     - 7.3
      - 0.11%
-     - 4.9%
+     - 3.8%
    * - register to register
-     - 469
-     - 47.9
-     - 0.71%
-     - 33.6%
+     - 574
+     - 58.6
+     - 0.87%
+     - 30.6%
    * - other
      - 0
      - 0.0
      - 0.00%
      - 0.0%
    * - all
-     - 1,399
-     - 142.5
-     - 2.13%
+     - 1,884
+     - 191.7
+     - 2.84%
      - 100.0%
 
 The first routed top (commit 9373f7e) had 7,215 hold buffers, 10.30% of its cell area: 3,104 of them on the rx inputs, whose budgets then counted from the ideal edge.

@@ -32,3 +32,19 @@ Setup is 7.8 ps at SS and hold 2.5 ps at FF, both in func mode, and slack passes
    sign-off                     7.8            9.5            2.5
 
 Setup after routing is 20 ps better than in the first release run (-12.5 ps), so the threshold stage had only port paths to mend. Sign-off read the flow's own figures to the tenth of a picosecond.
+
+Top
+---
+
+The top was laid out on the release run's partition views. At its tree stage every partition's ``rx_clk`` pin took one BUFx2 step more than before, u_blanker0 from the first placement of steps and the others from the stage's new FF rule, and the gaps then stood at -16.4 to -14.9 ps at SS and 15.6 to 16.9 ps at FF, with every partition's rx flops at 444.5 ps at SS (window 20 ps, and 25 ps around 420 ps).
+
+::
+
+   stage                  SS setup WNS   SS hold WNS   FF hold WNS (ps)
+   tree (placement RC)          7.1            9.1            4.2
+   global route                 6.0           11.6            5.1
+   detailed route               9.1           12.7            1.3   (shift: -23.3 and -22.6)
+   post-route ECO               4.6           19.1            3.8   (shift: 12.7 and 3.8)
+   threshold stage              9.6           19.1            3.8
+
+The post-route ECO added or resized 412 cells and routed 804 nets again with no DRC. The threshold stage's three-corner session read -11.4 ps of setup at SS on the ECO database and swapped four hold buffers and an input buffer to SLVT (9.6 ps). Its hold session swapped nothing. The partitions' ``core_clk`` pins take 72 to 97 ps of slew at TT with the flow's extraction, on two BUFx12f branches that each feed two partitions over about 60 um of wire, and the ECO's leaf split, which moved both pins of each branch to one copy of its buffer, did not change that.
