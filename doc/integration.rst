@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's hold buffers and flat clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the top's port slacks and the comparison of views with flat timing, and the earlier 1.2 layouts give the partition's clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's port slacks, hold buffers and flat clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the comparison of views with flat timing, and the earlier 1.2 layouts give the partition's clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -372,34 +372,34 @@ Budgets count from the mean clock arrival of the level's own registers, so a nei
      - 915 / 60
      -
      - rx_clkP at ``u_blanker<p>/rx_clk``
-     - 533.8 / 8.0
+     - 402.1 / 6.7
    * - ``fftP_data``
      -
      - 470 / -25
      - core_clk
-     - 47.8 / 67.8
+     - 44.4 / 66.7
    * - ``eq_*``
      - 420 / -25
      - 420 / -25
      - core_clk
-     - 39.4 / 10.8
+     - 46.3 / 19.7
    * - ``llr_in_*``
      - 380 / 40
      - 380 / 40
      - core_clk
-     - 87.5 / 34.0
+     - 68.6 / 14.6
    * - ``llr_out_*``
      - 515 / -25
      - 515 / -25
      - core_clk
-     - 39.2 / 8.7
+     - 34.5 / 11.5
    * - ``cfg_*``
      - 4,500 / 500
      - 4,500 / 500
      - cfg_clk
-     - 4,820.9 / 437.4
+     - 4,824.0 / 440.6
 
-The top's slacks come from the top's sign-off in the first release 1.2 run (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through the fourth partition layout's views. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
+The top's slacks come from the top's sign-off in the release 1.2 run (``build/signoff/sunny_rib/timing/func/<corner>/sta.tsv``), worst over SS, TT and FF, timed through that run's partition views. The ``llr_out_*`` loads are 20 fF, all other outputs 10 fF, and every input is driven by a BUFx4.
 
 .. list-table:: Partition
    :header-rows: 1

@@ -325,3 +325,36 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 6,651
      - release_1_2_progress.rst
+   * - release 1.2, first release run
+     - 18c754a to 1815db0
+     - rib_blanker
+     - SIGNOFF PASS (28 checks, 29 with ``--release``)
+     - 14.6
+     - 0
+     - 1.1 (FF)
+     - 0
+     - 0
+     - 7,145
+     - release_1_2_first_run.rst
+   * - release 1.2, first release run
+     - 18c754a to 1815db0
+     - sunny_rib
+     - failed ``crossings`` on a stale chain-end name; no whole verdict with the corrected entry
+     - 39.2
+     - 0
+     - 0.8 (FF)
+     - 0
+     - sign-off ``drc`` not ended
+     - 6,697
+     - release_1_2_first_run.rst
+   * - release 1.2, release run
+     - 96ce094 (RTL), dcd810a (top tree stage)
+     - rib_blanker
+     - SIGNOFF PASS (28 checks, 29 with ``--release``)
+     - 7.8
+     - 0
+     - 2.5 (FF)
+     - 0
+     - 0
+     - 7,250
+     - release_1_2.rst
