@@ -57,11 +57,12 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "reset pins, each synchronised in its own clock domain"
 
-# The chains' last registers follow the stitching by placement, and this entry comes ahead of
-# the synchroniser entries because the top's last chain can end on one of their registers.
+# The top's last chain ends on a register of u_reg_block that the stitching by placement
+# picks, so the entry names the block and only its path to the scan outputs. It comes ahead
+# of the synchroniser and qualified entries, which name registers that can end the chain.
 [[crossing]]
 scheme = "other"
-from = ["u_blanker*.scan_out", "u_reg_block.port_state[0]_reg"]
+from = ["u_blanker*.scan_out", "u_reg_block.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the chains' last registers drive scan outputs that carry nothing in func mode and are read only by the tester in shift mode"
