@@ -48,3 +48,21 @@ The top was laid out on the release run's partition views. At its tree stage eve
    threshold stage              9.6           19.1            3.8
 
 The post-route ECO added or resized 412 cells and routed 804 nets again with no DRC. The threshold stage's three-corner session read -11.4 ps of setup at SS on the ECO database and swapped four hold buffers and an input buffer to SLVT (9.6 ps). Its hold session swapped nothing. The partitions' ``core_clk`` pins take 72 to 97 ps of slew at TT with the flow's extraction, on two BUFx12f branches that each feed two partitions over about 60 um of wire, and the ECO's leaf split, which moved both pins of each branch to one copy of its buffer, did not change that.
+
+The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``, started at 18:29 beside the own checks) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_reg_block.port_state[0]_reg``, which ended the top's last chain in the first release run's layout. In this layout the chain ends on ``u_reg_block.hold_wdata[22]_reg``, so the old name matched nothing and the qualified entry for ``u_reg_block.hold_*`` found an unqualified path to ``scan_out[18]``. Commit e6bdb0f names u_reg_block with the scan outputs as the entry's ends, so the entry holds wherever the stitching ends the chain in that block, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases, with the entry taking only the five crossings into ``scan_out``. Every other check that had ended by then passed: slack 36 of 36 (setup 34.5 ps at SS, hold 3.8 ps at FF in both modes), clocks, gatesim 24 of 24, lvs, equiv, grid, power, macros, corners, electrical, sdc, constrained, exceptions, ir and mutants (two survivors, 21 and 102 of runs/bench_mutants.rst). That run was stopped at 19:52 with drc, routing, levels, goals and record not ended, and a whole new top sign-off on the same databases was started at 19:53, with the hand-off after it.
+
+Own checks
+----------
+
+``make -k check-own OWN_SIGNOFF_sunny_rib=build/sunny_rib/no_signoff_extraction`` ran on both levels' release databases beside the top's sign-off.
+
+::
+
+   flat timing            setup WNS (ps)   hold WNS (ps)
+   SS func / shift           7.8 / 4468.0     8.3 / 8.3
+   TT func / shift         132.6 / 4664.7     4.8 / 4.8
+   FF func / shift         186.2 / 4767.9    -1.8 / -1.8   FAIL (TNS -6.3 ps in each mode)
+
+The hold miss at FF is on nine endpoints, ``u_align.hold_data`` into ``u_align.pair_data`` inside ``u_blanker1`` (six, worst -1.82 ps on ``pair_data[51]``) and ``u_blanker0`` (three, worst -1.16 ps). The partition alone holds every path with at least 2.5 ps. In flat timing the launch and capture branches of the partition's tree part at its ``core_clk`` pin, after which the launch branch passes the ``u_align`` clock gate and the capture branch the register tree's delay buffers, and clock reconvergence pessimism of 14.2 ps is credited up to the pin. Both partitions hang on the top's west clock branch, whose ``core_clk`` pins see 86 and 97 ps of slew at TT in the flow's extraction (72 and 75 ps on the east branch), against about 10 ps in the partition's own analysis. The miss stands in signoff/pending. The first release run's flat shift-mode miss on ``u_blanker0``'s receive FIFO crossing is not in this layout, where the partition holds that crossing with 49 ps at FF in shift mode (flow extraction).
+
+The boundary section found no slew or load violation on 2,927 nets across the partition pins, and the worst slew is 303.3 ps at SS against the kit's 320 ps. The clock trees pass at SS and FF (core_clk insertion at most 562.4 ps with 83.8 ps of skew, rx_clk at most 451.2 ps with 27.1 ps, at SS). Hold buffers take 2.47% of the partition's cell area (1,754 buffers) and 2.84% of the top's (1,884). The SLVT share is 17.40% and 22.71%. The macro paths pass at SS and FF at both levels, the partition's 4 chains and the top's 19 shift, and ``check-reset-x`` passes: of 5,414 samples none is unknown in reset or after release (37 before the resets act).

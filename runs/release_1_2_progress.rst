@@ -220,6 +220,6 @@ Commit 96ce094 mends it in patches/. While the core side is in reset it reads no
 Not done
 --------
 
-- The top's whole sign-off on the release layout with the corrected crossing entry (commit a0cb603): the run started at 08:10 had passed every check that had ended by the last commit of the session, and its verdict is not recorded. The top's ``--release`` run, the tag and the releases row depend on it.
-- Flat shift-mode hold at FF misses by 1.3 ps inside ``u_blanker0`` (runs/release_1_2_first_run.rst, Own checks), listed in signoff/pending.
-- The integration notes give the earlier layouts' clock figures and release 1.1's top power and drop.
+- The first release run's top never had a whole sign-off verdict with the corrected crossing entry, and its layout was replaced by the release run's (runs/release_1_2.rst), which lays both levels out on the mended RTL.
+- Flat hold at FF misses by 1.8 ps inside ``u_blanker1`` and ``u_blanker0`` on the release run's databases, in both modes (runs/release_1_2.rst, Own checks), listed in signoff/pending.
+- The integration notes give the earlier layouts' partition clock figures.
