@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's port slacks, hold buffers and flat clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the comparison of views with flat timing, and the earlier 1.2 layouts give the partition's clocks (runs/release_1_2_progress.rst). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's port slacks, hold buffers and flat clocks, and the partition's clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the comparison of views with flat timing. The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -201,42 +201,42 @@ Least and most are the rise latencies of ``report_clock_latency`` over every sin
      - source
    * - ``core_clk``
      - SS
-     - 343.4
-     - 413.1
-     - 471.0
-     - routed 1.2 partition, ``scripts/final_clocks.tcl`` on ``build/rib_blanker/final.odb``
+     - 320.8
+     - 375.9
+     - 442.3
+     - release run's partition, ``build/rib_blanker/reports/final_clocks.txt``
    * - ``core_clk``
      - TT
-     - 261.9
+     - 227.0
      - not measured
-     - 333.1
+     - 298.1
      - ``build/views/rib_blanker/rib_blanker_TT.lib``
    * - ``core_clk``
      - FF
      - not reported
-     - 247.4
+     - 221.3
      - not reported
-     - ``final_clocks.tcl``
+     - ``final_clocks.txt``
    * - ``rx_clk``
      - SS
-     - 248.5
-     - 270.2
-     - 293.9
-     - ``final_clocks.tcl``
+     - 250.2
+     - 270.0
+     - 291.0
+     - ``final_clocks.txt``
    * - ``rx_clk``
      - TT
-     - 186.9
+     - 188.7
      - not measured
-     - 201.6
+     - 199.4
      - ``rib_blanker_TT.lib``
    * - ``rx_clk``
      - FF
      - not reported
-     - 156.5
+     - 156.3
      - not reported
-     - ``final_clocks.tcl``
+     - ``final_clocks.txt``
 
-At the partition's tree stage (``build/rib_blanker/reports/cts_clocks.txt``, placement parasitics) the means were 439.4 ps and 285.1 ps at SS against the targets of 400 and 285 ps, and 257.6 and 163.0 ps at FF. The routed core_clk tree came out 26 ps below its estimate and the rx_clk tree 15 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[1]``), which is clocked ahead of its input registers on purpose.
+At the partition's tree stage (``build/rib_blanker/reports/cts_clocks.txt``, placement parasitics) the means were 414.5 ps and 283.7 ps at SS against the targets of 400 and 285 ps, and 240.3 and 162.5 ps at FF. The routed core_clk tree came out 39 ps below its estimate and the rx_clk tree 14 ps below. The least core_clk latency is a delay-line macro pin (``u_delay.g_bank[7]``), which is clocked ahead of its input registers on purpose.
 
 Top
 ~~~

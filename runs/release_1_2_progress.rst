@@ -222,4 +222,3 @@ Not done
 
 - The first release run's top never had a whole sign-off verdict with the corrected crossing entry, and its layout was replaced by the release run's (runs/release_1_2.rst), which lays both levels out on the mended RTL.
 - Flat hold at FF misses by 1.8 ps inside ``u_blanker1`` and ``u_blanker0`` on the release run's databases, in both modes (runs/release_1_2.rst, Own checks), listed in signoff/pending.
-- The integration notes give the earlier layouts' partition clock figures.
