@@ -182,7 +182,7 @@ The constraints are plain SDC and source nothing, so any SDC timer reads them. T
 Clocks
 ------
 
-core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 285 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan, which brings the flat means to the 500 and 420 ps that the senders expect. At SS on the final database, timed on the views, the late arrival is 138 to 149 ps at the core_clk pins and 162 ps at the rx_clk pins (``scripts/top_pin_timing.tcl``).
+core_clk enters on the north edge of the top and is shared with the FFT, the equalizer and the decoder. The port budgets are measured at the neighbours' flops, so our flat means are built to the neighbours' trees: 500 ps for core_clk and 420 ps for each rx_clk at SS. Each partition aims its own trees at 400 ps (core_clk) and 285 ps (rx_clk) at SS with placement parasitics. The top reaches both clock pins of a partition together, about 100 to 120 ps after its ports by plan, which brings the flat means to the 500 and 420 ps that the senders expect. At SS on the release run's final database, timed on the views, the late arrival is 166.3 to 178.9 ps at the core_clk pins and 193.7 to 194.0 ps at the rx_clk pins (``scripts/top_pin_timing.tcl``). The core_clk pins see 84 to 105 ps of slew there, because two branch buffers each drive two partitions' pins over about 60 um, and the rx_clk pins 9 ps.
 
 Partition
 ~~~~~~~~~
