@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's port slacks, hold buffers and flat clocks, and the partition's clocks. The first release run (runs/release_1_2_first_run.rst), whose partition predates the receive FIFO's core-reset mend, gives the comparison of views with flat timing. The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
+Sunny-RIB is delivered as one top level, ``sunny_rib``, over four copies of the hardened partition ``rib_blanker`` (``u_blanker0`` to ``u_blanker3``). These notes are for the chip team that places it. They describe the design as built and give each figure with the run or report that it comes from. Release 1.2 lays both levels out anew with the same pins, floorplans and flow. Its release run (runs/release_1_2.rst) gives the port slacks, power, drop and hold buffers of the partition, and the top's port slacks, hold buffers and flat clocks, and the partition's clocks. Both runs give the comparison of views with flat timing, which the release run fails (Hand-off views). The top's power and drop still give release 1.1's figures (runs/release_1_1.rst), whose top layout, pins and clock trees are those of release 1.0 (runs/release_1_0.rst, runs/top_third_pass.rst), because release 1.1 changed only the partition's detector by an ECO.
 
 Hand-off views
 --------------
@@ -165,7 +165,7 @@ The comparison of ``make handoff`` on the release 1.1 databases with the 1.1 vie
      - 0.8
      - -2.4
 
-On the first release 1.2 run's databases (``make handoff`` in its clone, ``check/views_against_flat.txt``) the 1.2 views pass the comparison at every row of group, check and corner. The control bus reads at most 1.1 ps better on the views than flat for hold and 1.3 ps for setup, the statistics outputs 1.1 ps for hold, and no other row more than 0.8 ps. On the earlier 1.2 top layout two control pins had read up to 7.1 ps better for hold, because each carried 21 fF of wire and a far repeater at the pin, which the views hold as one lumped capacitance. The partition's placement now keeps a buffer beside every data input pin (runs/release_1_2_progress.rst, Partition pin buffers).
+On the release run's databases (``make handoff`` in its clone, ``check/views_against_flat.txt``) the views fail the comparison at 8 rows: they read up to 3.8 ps better than flat for the statistics outputs' hold at SS and 3.5 ps for the control bus's setup, every worst pin on ``u_blanker1`` or ``u_blanker0``, whose ``core_clk`` pins the top's west clock branch drives with 95 to 105 ps of slew at SS (runs/release_1_2.rst, Hand-off). The rx link reads at most 0.3 ps better. On the first release 1.2 run's databases the views passed the comparison at every row of group, check and corner. The control bus reads at most 1.1 ps better on the views than flat for hold and 1.3 ps for setup, the statistics outputs 1.1 ps for hold, and no other row more than 0.8 ps. On the earlier 1.2 top layout two control pins had read up to 7.1 ps better for hold, because each carried 21 fF of wire and a far repeater at the pin, which the views hold as one lumped capacitance. The partition's placement now keeps a buffer beside every data input pin (runs/release_1_2_progress.rst, Partition pin buffers).
 
 On the 1.0 databases the 1.0 views failed the comparison at all 39 rows of group, check and corner. The 1.1 views pass at every row. The largest pessimism, 363 ps on ``rx_rst_n``, comes from the constraints rather than the views. The top bounds that path to the partition pin without clock latency, while flat timing, where the pin is no endpoint, times it to the synchroniser against rx_clk with its insertion. The control bus's hold pessimism is the BUFx4 charge on the long ``ctl_settle`` pins, which hold with at least 71 ps flat. Through the 1.1 views the top's rx link holds with 7.35 ps at FF, against 7.73 ps flat (sign-off on the 1.0 views and databases read 20.5 ps).
 

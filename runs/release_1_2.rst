@@ -66,3 +66,22 @@ Own checks
 The hold miss at FF is on nine endpoints, ``u_align.hold_data`` into ``u_align.pair_data`` inside ``u_blanker1`` (six, worst -1.82 ps on ``pair_data[51]``) and ``u_blanker0`` (three, worst -1.16 ps). The partition alone holds every path with at least 2.5 ps. In flat timing the launch and capture branches of the partition's tree part at its ``core_clk`` pin, after which the launch branch passes the ``u_align`` clock gate and the capture branch the register tree's delay buffers, and clock reconvergence pessimism of 14.2 ps is credited up to the pin. Both partitions hang on the top's west clock branch, whose ``core_clk`` pins see 86 and 97 ps of slew at TT in the flow's extraction (72 and 75 ps on the east branch), against about 10 ps in the partition's own analysis. The miss stands in signoff/pending. The first release run's flat shift-mode miss on ``u_blanker0``'s receive FIFO crossing is not in this layout, where the partition holds that crossing with 49 ps at FF in shift mode (flow extraction).
 
 The boundary section found no slew or load violation on 2,927 nets across the partition pins, and the worst slew is 303.3 ps at SS against the kit's 320 ps. The clock trees pass at SS and FF (core_clk insertion at most 562.4 ps with 83.8 ps of skew, rx_clk at most 451.2 ps with 27.1 ps, at SS). Hold buffers take 2.47% of the partition's cell area (1,754 buffers) and 2.84% of the top's (1,884). The SLVT share is 17.40% and 22.71%. The macro paths pass at SS and FF at both levels, the partition's 4 chains and the top's 19 shift, and ``check-reset-x`` passes: of 5,414 samples none is unknown in reset or after release (37 before the resets act).
+
+Hand-off
+--------
+
+``make handoff`` ran in the clone once the top's second sign-off had written its extraction, beside the rest of that run, as its inputs were then complete. It failed one part, ``RESULT view_flat_compare.compare.handoff FAIL (8 figures out of bounds)``, while the view check, the views' read-back and the plain SDC slacks passed. The views read more than 2 ps better than flat timing on eight rows of pin group, check and corner, in ps (positive where the views read better):
+
+::
+
+   corner  group          dir  check   most better   worst pin
+   SS      statistics     out  hold        3.8       u_blanker1/stat_data[45]
+   SS      control bus    in   setup       3.5       u_blanker1/ctl_rise[2]
+   TT      control bus    in   setup       2.9       u_blanker1/ctl_threshold[6]
+   SS      fft words      out  hold        2.5       u_blanker1/fft_data[66]
+   TT      statistics     out  hold        2.5       u_blanker1/stat_data[45]
+   FF      control bus    in   setup       2.5       u_blanker1/ctl_prefix[8]
+   SS      reset          in   setup       2.4       u_blanker1/core_rst_n
+   SS      statistics     in   setup       2.1       u_blanker0/stat_ready
+
+Every worst pin is on ``u_blanker1`` or ``u_blanker0``, the two partitions on the top's west clock branch, whose ``core_clk`` pins see 95 to 105 ps of slew at SS (``scripts/top_pin_timing.tcl``), against about 10 ps in the partition's own analysis, from which the views are written. The rx link reads at most 0.3 ps better. The miss stands in signoff/pending beside the flat hold miss, whose worst paths lie in the same two partitions. A buffer at each partition's ``core_clk`` pin, by a clock ECO of the top, is the mend we expect for both. It has not been tried.
