@@ -358,3 +358,14 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 7,250
      - release_1_2.rst
+   * - release 1.2, release run
+     - 96ce094 (RTL), dcd810a (top tree stage), e6bdb0f (crossing entry)
+     - sunny_rib
+     - SIGNOFF PASS (29 checks)
+     - 34.5
+     - 0
+     - 3.8 (FF)
+     - 0
+     - 0
+     - 6,756
+     - release_1_2.rst

@@ -49,7 +49,7 @@ The top was laid out on the release run's partition views. At its tree stage eve
 
 The post-route ECO added or resized 412 cells and routed 804 nets again with no DRC. The threshold stage's three-corner session read -11.4 ps of setup at SS on the ECO database and swapped four hold buffers and an input buffer to SLVT (9.6 ps). Its hold session swapped nothing. The partitions' ``core_clk`` pins take 72 to 97 ps of slew at TT with the flow's extraction, on two BUFx12f branches that each feed two partitions over about 60 um of wire, and the ECO's leaf split, which moved both pins of each branch to one copy of its buffer, did not change that.
 
-The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``, started at 18:29 beside the own checks) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_reg_block.port_state[0]_reg``, which ended the top's last chain in the first release run's layout. In this layout the chain ends on ``u_reg_block.hold_wdata[22]_reg``, so the old name matched nothing and the qualified entry for ``u_reg_block.hold_*`` found an unqualified path to ``scan_out[18]``. Commit e6bdb0f names u_reg_block with the scan outputs as the entry's ends, so the entry holds wherever the stitching ends the chain in that block, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases, with the entry taking only the five crossings into ``scan_out``. Every other check that had ended by then passed: slack 36 of 36 (setup 34.5 ps at SS, hold 3.8 ps at FF in both modes), clocks, gatesim 24 of 24, lvs, equiv, grid, power, macros, corners, electrical, sdc, constrained, exceptions, ir and mutants (two survivors, 21 and 102 of runs/bench_mutants.rst). That run was stopped at 19:52 with drc, routing, levels, goals and record not ended, and a whole new top sign-off on the same databases was started at 19:53. By 21:10 it had passed 26 checks, crossings 8 of 8 and slack 36 of 36 (setup 34.5 ps at SS, hold 3.8 ps at FF) among them, with drc, levels, goals and record not ended, so the top has no verdict on this layout in this record.
+The top's sign-off in the run (``signoff run signoff/sunny_rib.toml -j 4 --record``, started at 18:29 beside the own checks) failed ``crossings``, 6 of 8 items. The configuration's entry for the chains' last registers named ``u_reg_block.port_state[0]_reg``, which ended the top's last chain in the first release run's layout. In this layout the chain ends on ``u_reg_block.hold_wdata[22]_reg``, so the old name matched nothing and the qualified entry for ``u_reg_block.hold_*`` found an unqualified path to ``scan_out[18]``. Commit e6bdb0f names u_reg_block with the scan outputs as the entry's ends, so the entry holds wherever the stitching ends the chain in that block, and ``signoff run --only crossings`` then passed 8 of 8 on the same databases, with the entry taking only the five crossings into ``scan_out``. Every other check that had ended by then passed: slack 36 of 36 (setup 34.5 ps at SS, hold 3.8 ps at FF in both modes), clocks, gatesim 24 of 24, lvs, equiv, grid, power, macros, corners, electrical, sdc, constrained, exceptions, ir and mutants (two survivors, 21 and 102 of runs/bench_mutants.rst). That run was stopped at 19:52 with drc, routing, levels, goals and record not ended, and a whole new top sign-off on the same databases was started at 19:53. It gave SIGNOFF PASS with 29 checks at 21:41 (frozen, antenna, rebuilt and faults do not apply, and record does not apply because the run wrote the figures): crossings 8 of 8, slack 36 of 36 (setup 34.5 ps at SS, hold 3.8 ps at FF), clock slew 54.2 ps at TT, IR drop 1.93% on VDD and 1.78% on VSS, 275.8 mW, 43,314 synthesis cells and mutants 29 of 30 and 19 of 20 (survivors 21 and 102). Its ``--release`` run has not been made.
 
 Own checks
 ----------

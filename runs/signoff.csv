@@ -43,19 +43,19 @@ sunny_rib,bench_factor_latency_cycles,568
 sunny_rib,bench_llr_latency_cycles,5
 sunny_rib,bench_llr_per_cycle,16
 sunny_rib,bench_samples_per_cycle,2
-sunny_rib,cell_area_um2,6650.81
+sunny_rib,cell_area_um2,6756.47
 sunny_rib,core_area_um2,146966
 sunny_rib,die_area_um2,150391
 sunny_rib,excepted_endpoints,447
 sunny_rib,exceptions,23
-sunny_rib,hold_slack_ns,0.003218
+sunny_rib,hold_slack_ns,0.00376
 sunny_rib,max_delays_ns,12.9755
 sunny_rib,period_ns,0.941
-sunny_rib,power_mw,275.112
-sunny_rib,setup_slack_ns,0.016032
-sunny_rib,synth_cells,43405
+sunny_rib,power_mw,275.841
+sunny_rib,setup_slack_ns,0.034542
+sunny_rib,synth_cells,43314
 sunny_rib,timed_endpoints,29387
-sunny_rib,wire_length_um,332872
+sunny_rib,wire_length_um,332353
 sunny_rib_eco,bench_delay_max_samples,257.291
 sunny_rib_eco,bench_delay_min_samples,257.059
 sunny_rib_eco,bench_factor_latency_cycles,568
